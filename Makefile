@@ -190,6 +190,8 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/.stamp/final
 .PHONY: final-$(2)
 final-$(2): $(BUILD)/$(1)/final.def
 
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.def ;
+
 .PHONY: check-floorplan-$(2)
 check-floorplan-$(2): $(BUILD)/$(1)/placed.def
 	python3 scripts/check_floorplan.py --plan $(BUILD)/$(1)/floorplan/floorplan.json --def $(BUILD)/$(1)/placed.def \
@@ -203,13 +205,13 @@ $(eval $(call level_rules,fcu_top,top))
 # Partition abstract: LEF and one Liberty a corner, each corner in a session of
 # its own, from constraints without the top's driving cells
 VIEWS_SDC := constraints/fcu_port_views.sdc
-ABSTRACT_SOURCE ?= placed
+ABSTRACT_SOURCE ?= final
 
 # $(call abstract_corner,CORNER,DATABASE,OUT_DIR)
 define abstract_corner
 	@echo 'views: fcu_port $(1)'
 	@CORNER=$(1) CORNER_LIBS='$(call corner_libs,$(1))' DB_IN=$(2) SDC_IN=$(VIEWS_SDC) OUT_DIR=$(3) \
-	  PROPAGATED=$(if $(filter placed,$(ABSTRACT_SOURCE)),0,1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PROPAGATED=$(if $(filter placed,$(ABSTRACT_SOURCE)),0,1) EXTRACTED=$(if $(filter routed final,$(ABSTRACT_SOURCE)),1,0) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) flow/abstract.tcl > $(3)/abstract_$(1).log 2>&1 || { tail -20 $(3)/abstract_$(1).log; exit 1; }
 
 endef

@@ -17,6 +17,7 @@ source [file join $here fcu_top_interface.sdc]
 source [file join $here fcu_top_scan_ports.sdc]
 source [file join $here fcu_top_crossings.sdc]
 source [file join $here fcu_top_resets.sdc]
+source [file join $here fcu_top_scan_ends.sdc]
 
 # Scan enable from the tester
 set_input_delay {*}$tester -min 0 [get_ports scan_en]

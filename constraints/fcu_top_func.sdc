@@ -16,6 +16,7 @@ source [file join $here fcu_top_derates.sdc]
 source [file join $here fcu_top_interface.sdc]
 source [file join $here fcu_top_crossings.sdc]
 source [file join $here fcu_top_resets.sdc]
+source [file join $here fcu_top_scan_ends.sdc]
 
 # The scan ports are static in functional use, since scan_en is 0 and no
 # flop takes its scan input. They are bounded like asynchronous pins so that

@@ -7,11 +7,19 @@ foreach lib $::env(CORNER_LIBS) {
 read_db $::env(DB_IN)
 read_sdc $::env(SDC_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
-# Views from the placed database keep ideal clocks; from a built tree they are propagated
+# Views from the placed database keep ideal clocks and placement estimates.
+# From a routed one, clocks are propagated and timing reads the extraction
+# back as SPEF, since it sees no extraction otherwise.
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$::env(EXTRACTED)} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(OUT_DIR)/fcu_port_$corner.spef
+  read_spef $::env(OUT_DIR)/fcu_port_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name fcu_port_$corner -cell_name fcu_port $::env(OUT_DIR)/fcu_port_$corner.lib
 

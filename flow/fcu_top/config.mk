@@ -44,7 +44,10 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree and repair. Repair after the tree runs in the hook, against the
 # flow constraints read again with the tree built.
 export PRE_CTS_TCL = $(FLOW_DIR)/fcu_top/cts_before.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/fcu_top/cts_after.tcl
+# hclk lag behind cclk at the partition pins, in ps at SS, that the partition
+# expects (its hclk lag constraints), less 10 ps toward the middle of its window
+export PIN_HCLK_LAG = 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
