@@ -274,7 +274,7 @@ signoff-port: final-port
 signoff-top: final-top abstract-port
 	signoff run signoff/fcu_top.toml -j $(NUM_CORES)
 
-signoff: signoff-port signoff-top checks check-flat check-scan xcheck
+signoff: signoff-port signoff-top own-checks xcheck
 
 # Landing gate on the flow's own results of one level
 .PHONY: gate-port gate-top

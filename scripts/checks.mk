@@ -90,3 +90,14 @@ check-scan: $(CHECK_NETLIST) $(if $(filter fcu_top,$(CHECK_LEVEL)),$(CHECK_PORT_
 	  --out $(CHECK_DIR)/$(CHECK_LEVEL)/scan_$(CHECK_NAME) --simulator '$(CHECK_SIMULATOR)'
 
 checks: check-clocks check-vt check-hold-buffers check-scan
+
+# Every own check on the final databases of both levels and across the
+# hierarchy. Each runs even when an earlier one fails, and the target fails
+# at the end if any did.
+OWN_CHECKS := fcu_port:checks fcu_top:checks fcu_top:check-vt-flat fcu_top:check-clocks-flat fcu_top:check-flat
+.PHONY: own-checks
+own-checks:
+	status=0; for entry in $(OWN_CHECKS); do \
+	  level=$${entry%%:*}; target=$${entry#*:}; echo "own check: $$target at $$level"; \
+	  $(MAKE) --no-print-directory $$target CHECK_LEVEL=$$level CHECK_STAGE=final || { echo "own check failed: $$target at $$level"; status=1; }; \
+	done; exit $$status

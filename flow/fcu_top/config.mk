@@ -32,6 +32,8 @@ export PRE_PDN_TCL = $(FLOW_DIR)/keepout_hold.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/keepout_release.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock trunks run on M6 and M7, as the plan has them, for their lower resistance
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Placement and scan chains. Port buffers could only stand outside the partitions, far from
 # the pins that they feed.

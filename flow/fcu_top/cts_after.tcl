@@ -57,8 +57,10 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
     set pin [expr {$error > 0 ? "cclk" : "hclk"}]
     set driver [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
     set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $top_edge] + 2.0 + 0.27 * ($step % 6)}]]
+    $driver setDoNotTouch 0
     set buffer [insert_buffer -buffer_cell $step_cell -load_pins [list [$driver getName]/A] -location $location \
       -buffer_name ${partition}_${pin}_match_$step -net_name ${partition}_${pin}_match_$step]
+    $driver setDoNotTouch 1
     set_dont_touch $buffer
     incr matched
     estimate_parasitics -placement
