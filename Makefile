@@ -190,6 +190,11 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/.stamp/final
 .PHONY: final-$(2)
 final-$(2): $(BUILD)/$(1)/final.def
 
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	@echo 'picture: $$@'
+	@DEF_IN=$$< IMAGE_OUT=$$@ LEFS='$(CELL_LEFS) $(MEMORY_LEFS) $(BLOCK_LEFS_$(1))' \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
+
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.def ;
 
 .PHONY: check-floorplan-$(2)
@@ -255,9 +260,10 @@ early: $(BUILD)/fcu_port/placed.def $(BUILD)/fcu_top/placed.def
 include protocol/model.mk
 include scripts/checks.mk
 
-# Sign-off's function checks: lock, design description, bench and mutants.
+# Sign-off's function checks: lock, design description, bench, coverage and
+# mutants.
 # Each run of the command gets its own output folder, since a run empties it.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-port
 bench:

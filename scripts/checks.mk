@@ -28,13 +28,17 @@ endef
 $(eval $(call check_netlist,fcu_port,$(CHECK_PORT_DB)))
 $(eval $(call check_netlist,fcu_top,$(CHECK_TOP_DB)))
 
-# SPEF per corner from sign-off where it exists, else placement estimates
-spef_of = $(wildcard $(BUILD)/signoff/$(1)/OUT/parasitics/$(2).spef)
-flat_spefs = $(call spef_of,fcu_top,$(1)) $(if $(call spef_of,fcu_port,$(1)),$(foreach port,$(PORTS),$(port)=$(call spef_of,fcu_port,$(1))))
+# SPEF per corner from the last whole sign-off run of each level. The corner
+# is a shell variable of the recipes, so the files are looked up in the shell.
+spef_of = $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef)
+spefs_shell = $$(ls $(BUILD)/signoff/$(1)/parasitics/$$corner.spef 2>/dev/null)
+flat_spefs_shell = $$(ls $(BUILD)/signoff/fcu_top/parasitics/$$corner.spef 2>/dev/null) \
+  $$(f=$(BUILD)/signoff/fcu_port/parasitics/$$corner.spef; if [ -f $$f ]; then for p in $(PORTS); do echo $$p=$$f; done; fi)
 EXTRA_LIBS_fcu_top := $(PORT_VIEWS)/fcu_port_%CORNER%.lib
 EXTRA_LEFS_fcu_top := $(PORT_VIEWS)/fcu_port.lef
-CHECK_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LIBS='$(EXTRA_LIBS_$(CHECK_LEVEL))' EXTRA_LEFS='$(EXTRA_LEFS_$(CHECK_LEVEL))'
-FLAT_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) TOP=fcu_top
+REQUIRE_SPEF := $(if $(filter final routed,$(CHECK_STAGE)),1,0)
+CHECK_ENV = REQUIRE_SPEF=$(REQUIRE_SPEF) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LIBS='$(EXTRA_LIBS_$(CHECK_LEVEL))' EXTRA_LEFS='$(EXTRA_LEFS_$(CHECK_LEVEL))'
+FLAT_ENV = REQUIRE_SPEF=$(REQUIRE_SPEF) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) TOP=fcu_top
 
 # Every corner and mode is measured, each into a report of its own, and the
 # target fails at the end if any of them failed.
@@ -45,7 +49,7 @@ check-clocks: $(CHECK_DB)
 	status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  report=$(CHECK_DIR)/$(CHECK_LEVEL)/clocks_$(CHECK_NAME)_$${corner}_$$mode.txt; \
 	  $(CHECK_ENV) CORNER=$$corner MODE=$$mode DESIGN_IN=$< SDC_IN=constraints/$(CHECK_LEVEL)_$$mode.sdc \
-	    SPEFS="$(call spef_of,$(CHECK_LEVEL),$$corner)" $(PNR_RUN) -threads $(NUM_CORES) scripts/clock_tree.tcl > $$report 2>&1 || status=1; \
+	    SPEFS="$(call spefs_shell,$(CHECK_LEVEL))" $(PNR_RUN) -threads $(NUM_CORES) scripts/clock_tree.tcl > $$report 2>&1 || status=1; \
 	  sed -n '/^clock tree of/,$$p' $$report; \
 	done; done; exit $$status
 
@@ -54,7 +58,7 @@ check-clocks-flat: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)
 	status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  report=$(CHECK_DIR)/fcu_top/clocks_flat_$${corner}_$$mode.txt; \
 	  $(FLAT_ENV) CORNER=$$corner MODE=$$mode DESIGN_IN='$^' SDC_IN=constraints/fcu_top_$$mode.sdc \
-	    SPEFS="$(call flat_spefs,$$corner)" $(PNR_RUN) -threads $(NUM_CORES) scripts/clock_tree.tcl > $$report 2>&1 || status=1; \
+	    SPEFS="$(flat_spefs_shell)" $(PNR_RUN) -threads $(NUM_CORES) scripts/clock_tree.tcl > $$report 2>&1 || status=1; \
 	  sed -n '/^clock tree of/,$$p' $$report; \
 	done; done; exit $$status
 
@@ -81,7 +85,7 @@ check-flat: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)
 	status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  report=$(CHECK_DIR)/fcu_top/flat_$${corner}_$$mode.txt; \
 	  $(FLAT_ENV) CORNER=$$corner MODE=$$mode DESIGN_IN='$^' SDC_IN=constraints/fcu_top_$$mode.sdc \
-	    SPEFS="$(call flat_spefs,$$corner)" $(PNR_RUN) -threads $(NUM_CORES) scripts/flat_timing.tcl > $$report 2>&1 || status=1; \
+	    SPEFS="$(flat_spefs_shell)" $(PNR_RUN) -threads $(NUM_CORES) scripts/flat_timing.tcl > $$report 2>&1 || status=1; \
 	  sed -n '/^timing of/,$$p' $$report | grep -v '^\[WARNING'; \
 	done; done; exit $$status
 
@@ -94,7 +98,8 @@ checks: check-clocks check-vt check-hold-buffers check-scan
 # Every own check on the final databases of both levels and across the
 # hierarchy. Each runs even when an earlier one fails, and the target fails
 # at the end if any did.
-OWN_CHECKS := fcu_port:checks fcu_top:checks fcu_top:check-vt-flat fcu_top:check-clocks-flat fcu_top:check-flat
+OWN_CHECKS := $(foreach level,fcu_port fcu_top,$(foreach check,check-clocks check-vt check-hold-buffers check-scan,$(level):$(check))) \
+  fcu_top:check-vt-flat fcu_top:check-clocks-flat fcu_top:check-flat
 .PHONY: own-checks
 own-checks:
 	status=0; for entry in $(OWN_CHECKS); do \

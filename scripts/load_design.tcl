@@ -68,6 +68,10 @@ read_sdc $mode_sdc
 # Parasitics: SPEF per level where given (PATH=FILE, a bare FILE for the top),
 # else estimates from placement, else none
 set spef_files [expr {[info exists ::env(SPEFS)] ? $::env(SPEFS) : {}}]
+if {[info exists ::env(REQUIRE_SPEF)] && $::env(REQUIRE_SPEF) && [llength $spef_files] == 0} {
+  puts "FAIL: no sign-off parasitics for a routed database"
+  exit 1
+}
 if {[llength $spef_files] > 0} {
   foreach item $spef_files {
     if {[regexp {^([^=]+)=(.+)$} $item -> instance file]} {

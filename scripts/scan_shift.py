@@ -18,8 +18,9 @@ INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
 INVERTING_GATE = re.compile(r"^(INV|NAND|NOR|AOI|OAI)\w*_ASAP7_75t_")
 OUTPUT_PINS = ("Q", "QN", "Y", "GCLK", "CON", "SN", "H", "L")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
-# Repeaters that hold repair may put between two scan cells
-MOST_HOPS = 8
+# Repeaters that port buffering and hold repair may put between two scan
+# cells (ten on one routed partition chain)
+MOST_HOPS = 64
 EXTRA_CYCLES = 64
 
 

@@ -85,3 +85,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree or edge"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit registers, and the specification has bits 1:0 ignored"
