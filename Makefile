@@ -35,6 +35,10 @@ INCLUDES_fcu_top := $(call design_includes,fcu_top)
 SDC_fcu_port := constraints/fcu_port_flow.sdc
 SDC_fcu_top := constraints/fcu_top_flow.sdc
 
+# Every stage reads the flow constraints again, with all the files they source
+FLOW_CONSTRAINTS_fcu_port := $(sort $(wildcard constraints/fcu_port_*.sdc)) constraints/fcu_functional_ends.sdc
+FLOW_CONSTRAINTS_fcu_top := $(sort $(wildcard constraints/fcu_top_*.sdc)) constraints/fcu_functional_ends.sdc
+
 # Libraries of one corner (SS, TT or FF): three Vt, and the memories with timing
 VT_TAGS := RVT LVT SLVT
 MEMORY_MACROS := fakeregfile_128x64 fakeram7_64x256 fakeram_256x64
@@ -116,7 +120,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/.stamp/floorplan
 .PHONY: floorplan-$(2)
 floorplan-$(2): $(BUILD)/$(1)/floorplan.odb
 
-$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/place,$(BUILD)/$(1)/floorplan.odb flow/$(1)/config.mk flow/scan_stitch.tcl $(wildcard flow/$(1)/*place*.tcl),$(DONT_USE) $(NUM_CORES)))
+$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/place,$(BUILD)/$(1)/floorplan.odb $(FLOW_CONSTRAINTS_$(1)) flow/$(1)/config.mk flow/scan_stitch.tcl $(wildcard flow/$(1)/*place*.tcl),$(DONT_USE) $(NUM_CORES)))
 
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/.stamp/place
 	cp $(BUILD)/$(1)/floorplan.odb $(call ORFS_RESULTS,$(1))/2_floorplan.odb
@@ -148,7 +152,7 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
 place-$(2): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed_timing.txt $(BUILD)/$(1)/placed.png
 	cat $(BUILD)/$(1)/placed_timing.txt
 
-$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/cts,$(BUILD)/$(1)/placed.odb flow/$(1)/config.mk flow/cts_before.tcl flow/cts_after.tcl $(wildcard flow/$(1)/cts_*.tcl),$(DONT_USE) $(NUM_CORES)))
+$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/cts,$(BUILD)/$(1)/placed.odb $(FLOW_CONSTRAINTS_$(1)) flow/$(1)/config.mk flow/cts_before.tcl flow/cts_after.tcl $(wildcard flow/$(1)/cts_*.tcl),$(DONT_USE) $(NUM_CORES)))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/.stamp/cts
 	cp $(BUILD)/$(1)/placed.odb $(call ORFS_RESULTS,$(1))/3_place.odb
@@ -161,7 +165,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/.stamp/cts
 cts-$(2): $(BUILD)/$(1)/cts_timing.txt
 	cat $$<
 
-$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/route,$(BUILD)/$(1)/cts.odb flow/$(1)/config.mk,$(DONT_USE) $(NUM_CORES)))
+$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/route,$(BUILD)/$(1)/cts.odb $(FLOW_CONSTRAINTS_$(1)) flow/$(1)/config.mk,$(DONT_USE) $(NUM_CORES)))
 
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/.stamp/route
 	cp $(BUILD)/$(1)/cts.odb $(call ORFS_RESULTS,$(1))/4_cts.odb

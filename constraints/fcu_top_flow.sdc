@@ -9,7 +9,19 @@ source [file join $here fcu_top_scan_clock.sdc]
 
 # scanclk and the functional clocks never run together, since the test clock
 # muxes here and in the partitions choose one or the other.
-set_clock_groups -physically_exclusive -group [get_clocks scanclk] -group [get_clocks {cclk hclk seq_hclk rxclk0 rxclk1 rxclk2 rxclk3 rclk}]
+# scanclk reaches the hclk tree through the hclk test mux, and the hclk
+# declared on the mux output would stop it there, so it is declared on that
+# pin as well. The hclk tree's chains then get shift hold repair too. It is
+# combinational, since test_mode is free here and scanclk also reaches the
+# divider through the cclk mux, which would time its late edge through the
+# divider and its early edge around it. Two
+# clocks on the mux output stop the tree builder, so the second one comes in
+# once the tree is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name scanclk_hclk -source [get_ports scanclk] -master_clock scanclk -divide_by 1 -combinational -add [get_pins {u_hclk_mux.u_select/Y}]
+}
+
+set_clock_groups -physically_exclusive -group [get_clocks -quiet {scanclk scanclk_hclk}] -group [get_clocks {cclk hclk seq_hclk rxclk0 rxclk1 rxclk2 rxclk3 rclk}]
 
 source [file join $here fcu_top_drivers.sdc]
 source [file join $here fcu_top_derates.sdc]
@@ -29,4 +41,4 @@ set_false_path -from [get_ports test_mode]
 # Paths that scanclk launches into functional data are never used, since a
 # chain shifts only while scan_en is 1 and then every flop takes its scan input.
 source [file join $here fcu_top_functional_ends.sdc]
-set_false_path -from [get_clocks scanclk] -to $functional_ends
+set_false_path -from [get_clocks -quiet {scanclk scanclk_hclk}] -to $functional_ends

@@ -99,10 +99,16 @@ checks: check-clocks check-vt check-hold-buffers check-scan
 # hierarchy. Each runs even when an earlier one fails, and the target fails
 # at the end if any did.
 OWN_CHECKS := $(foreach level,fcu_port fcu_top,$(foreach check,check-clocks check-vt check-hold-buffers check-scan,$(level):$(check))) \
-  fcu_top:check-vt-flat fcu_top:check-clocks-flat fcu_top:check-flat
+  fcu_top:check-abutment fcu_top:check-vt-flat fcu_top:check-clocks-flat fcu_top:check-flat
 .PHONY: own-checks
 own-checks:
 	status=0; for entry in $(OWN_CHECKS); do \
 	  level=$${entry%%:*}; target=$${entry#*:}; echo "own check: $$target at $$level"; \
 	  $(MAKE) --no-print-directory $$target CHECK_LEVEL=$$level CHECK_STAGE=final || { echo "own check failed: $$target at $$level"; status=1; }; \
 	done; exit $$status
+
+# Top pins that lie on partition pins, which no wire joins and sign-off's
+# parasitics and port-buffer checks therefore count as open or unbuffered
+.PHONY: check-abutment
+check-abutment: $(BUILD)/fcu_top/final.def
+	python3 scripts/abutted_ports.py $< --lef $(PORT_VIEWS)/fcu_port.lef

@@ -18,6 +18,8 @@ $root_buffer setDoNotTouch 1
 foreach name $::root_clock_pins {
   [[$block findInst $name] findITerm CLK] connect $root_registers
 }
+set cclk_test [[$cclk_mux findITerm B1] getNet]
+[[$block findInst u_hclk_mux.u_select] findITerm B1] connect $cclk_test
 utl::info FLW 943 "clock tree: [llength $::root_clock_pins] registers on the cclk root behind [$root_buffer getName]"
 
 # Trunk match at the partition pins

@@ -55,6 +55,13 @@ foreach name $::root_clock_pins {
   [[$block findInst $name] findITerm CLK] disconnect
 }
 
+# In shift both test muxes must pass scanclk at the same time, or every chain
+# step between the root registers and the hclk tree needs hold repair. The
+# hclk mux's test input leaves the scanclk tree here and joins the cclk mux's
+# after it.
+set hclk_test [[$block findInst u_hclk_mux.u_select] findITerm B1]
+$hclk_test disconnect
+
 # The placer keeps these registers beside the divider and the hclk test mux,
 # near the sequencer pins, while the cclk test mux follows the cclk pin to
 # the east edge. The cclk test mux moves to the divider, so that both trees
