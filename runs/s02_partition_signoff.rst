@@ -1,9 +1,13 @@
 Run s02: whole sign-off of the routed partition
 ================================================
 
-Commit ``6447c75``, the partition rebuilt from it in this session, in a clean
-worktree of its own, ``signoff run signoff/fcu_port.toml -j 4``. The run took
-64 minutes, 30 of them in the functional SS timing session.
+Commit ``6447c75``, in a clean worktree of its own, ``signoff run
+signoff/fcu_port.toml -j 4``. The run took 64 minutes, 30 of them in the
+functional SS timing session. Its layout was routed in this session from a
+tree-stage database of an earlier one. Placement and the tree were redone
+later from the same committed files and gave a different GDS, so these
+figures belong to a layout that a clean build does not give. Run s04 signs
+off the rebuilt one.
 
 Every check that the design can fail passed except the mutant draw. The eight
 FAIL lines all read "nothing fails under the pending row", that is, rows left

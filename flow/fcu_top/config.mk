@@ -51,5 +51,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/fcu_top/cts_after.tcl
 # expects (its hclk lag constraints), less 10 ps toward the middle of its window
 export PIN_HCLK_LAG = 150
 export SKIP_CTS_REPAIR_TIMING = 1
+# Each log memory clock pin gets a buffer of its own on its leaf, as in the
+# partition; hung on a leaf directly, they slowed its edge to 475 ps
+export MACRO_CLOCK_BUFFERS = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

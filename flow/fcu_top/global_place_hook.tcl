@@ -19,17 +19,40 @@ foreach port [get_ports {scan_in[*] scan_en test_mode}] {
     -buffer_name ${name}_port -net_name ${name}_port
 }
 
+# A partition's chain end runs up to 800 um west to its scan_out pin. Left to
+# repair, such a net got a string of small buffers that took 2 ns, and a slow
+# edge at the partition pin. It gets a driver beside the partition pin and
+# strong repeaters every 120 um along the channel instead.
+set repeat_step [ord::microns_to_dbu 120.0]
 foreach port [get_ports {scan_out[*]}] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
   $net setDoNotTouch 0
   set driver [$net getFirstOutput]
   lassign [$driver getAvgXY] found x y
-  if {[[[$driver getInst] getMaster] isBlock]} {
+  set from_block [[[$driver getInst] getMaster] isBlock]
+  if {$from_block} {
     set y [[[$driver getInst] getBBox] yMax]
     set y [expr {$y + [ord::microns_to_dbu 1.0]}]
   }
   set name [string map {[ _ ] {}} [get_full_name $port]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+  set buffer [insert_buffer -buffer_cell [expr {$from_block ? "BUFx8_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}] -net [$net getName] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${name}_port -net_name ${name}_port
+    -buffer_name ${name}_port -net_name ${name}_port]
+  if {!$from_block} {
+    continue
+  }
+  set held [list $buffer]
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  set stage 0
+  for {set step_x [expr {$x - $repeat_step}]} {$step_x > $port_x + $repeat_step / 2} {set step_x [expr {$step_x - $repeat_step}]} {
+    set repeater [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [[$bterm getNet] getName] \
+      -location [list [ord::dbu_to_microns $step_x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_repeat_$stage -net_name ${name}_repeat_$stage]
+    lappend held $repeater
+    incr stage
+  }
+  foreach cell $held {
+    set_dont_touch $cell
+  }
 }
