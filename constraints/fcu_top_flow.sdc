@@ -27,6 +27,11 @@ source [file join $here fcu_top_drivers.sdc]
 source [file join $here fcu_top_derates.sdc]
 source [file join $here fcu_top_interface.sdc]
 source [file join $here fcu_top_scan_ports.sdc]
+# The flow picks the scan ports' reference register with two corners loaded,
+# and sign-off picks its own at each corner, which put the tester's edge at
+# FF up to 65 ps earlier than the flow saw it. The flow's scan inputs get
+# 100 ps less minimum delay, so that hold repair covers that.
+set_input_delay {*}$tester -min -100 [get_ports {scan_in[*]}]
 source [file join $here fcu_top_crossings.sdc]
 source [file join $here fcu_top_resets.sdc]
 source [file join $here fcu_top_scan_ends.sdc]

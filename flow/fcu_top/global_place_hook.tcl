@@ -14,9 +14,34 @@ foreach port [get_ports {scan_in[*] scan_en test_mode}] {
   $net setDoNotTouch 0
   lassign [$bterm getFirstPinLocation] found x y
   set name [string map {[ _ ] {}} [get_full_name $port]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
     -location [list [expr {[ord::dbu_to_microns $x] + 2.0}] [ord::dbu_to_microns $y]] \
-    -buffer_name ${name}_port -net_name ${name}_port
+    -buffer_name ${name}_port -net_name ${name}_port]
+
+  # A scan input that feeds one partition pin gets strong repeaters every
+  # 120 um along the channel to it, as the chain ends below do
+  set sink ""
+  foreach iterm [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set sink $iterm
+    }
+  }
+  if {$sink eq "" || ![string match scan_in* [get_full_name $port]]} {
+    continue
+  }
+  lassign [$sink getAvgXY] found sink_x sink_y
+  set channel_y [expr {[[[$sink getInst] getBBox] yMax] + [ord::microns_to_dbu 1.0]}]
+  set held [list $buffer]
+  set stage 0
+  for {set step_x [expr {$x + [ord::microns_to_dbu 120.0]}]} {$step_x < $sink_x - [ord::microns_to_dbu 60.0]} {set step_x [expr {$step_x + [ord::microns_to_dbu 120.0]}]} {
+    lappend held [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [[$sink getNet] getName] \
+      -location [list [ord::dbu_to_microns $step_x] [ord::dbu_to_microns $channel_y]] \
+      -buffer_name ${name}_repeat_$stage -net_name ${name}_repeat_$stage]
+    incr stage
+  }
+  foreach cell $held {
+    set_dont_touch $cell
+  }
 }
 
 # A partition's chain end runs up to 800 um west to its scan_out pin. Left to
