@@ -34,6 +34,9 @@ module fcu_tb_link #(
   logic held_valid = 0;
   logic [11:0] held_req = '0;
 
+  // Set once a reset has reached the port, cleared by the next whole flit
+  bit reset_clean = 0;
+
   initial begin
     rx_valid = 0;
     rx_start = 0;
@@ -72,6 +75,14 @@ module fcu_tb_link #(
           nak_count <= nak_count + 1;
         end
       end
+    end
+
+    // A pending request is lost in a reset, so only a later flit can cause one
+    if (reset_clean && ack_valid && ack_ready) begin
+      report($sformatf("request %h taken with no flit sent since the reset", ack_req));
+    end
+    if (!rst_pin_n && reset_cycles >= quiet_after_reset) begin
+      reset_clean = 1;
     end
     held_valid <= checking && ack_valid && !ack_ready && rst_pin_n;
     held_req <= ack_req;
@@ -120,6 +131,9 @@ module fcu_tb_link #(
       idle(gap);
     end
     beat(flit[2047:1024], 1'b0, fec1);
+    if (rst_pin_n) begin
+      reset_clean = 0;
+    end
   endtask
 
   task automatic stray(input logic [1023:0] data);

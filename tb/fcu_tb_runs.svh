@@ -237,6 +237,51 @@
     $display("FIGURE cclk_per_flit %0.2f", drain);
   endtask
 
+  // Both beats of the next flit without rx_start, while no flit is open.
+  // Both are discarded, so the script's next check finds no request.
+  task automatic stray_flit(input int p);
+    logic [2047:0] flit;
+    flit = flit_of(p, link_last_ack(p) + 1);
+    link_stray(p, flit[1023:0]);
+    link_stray(p, flit[2047:1024]);
+    link_idle(p, 40);
+  endtask
+
+  // A NAK waiting behind a presented ACK keeps its number when E moves
+  task automatic held_nak(input int p);
+    logic [11:0] wanted [3];
+    int e;
+    e = (link_last_ack(p) + 1) % 1024;
+    link_quiet(p, 20);
+    while (link_requests(p) > 0) begin
+      fail($sformatf("port %0d: request %h left over before the held NAK case", p, link_pop(p)));
+    end
+    link_ready(p, 0, 0);
+    link_idle(p, 4);
+    link_send(p, flit_of(p, e), FAULT_NONE, 0, 0);
+    link_idle(p, 40);
+    link_send(p, flit_of(p, e + 2), FAULT_NONE, 0, 0);
+    link_idle(p, 40);
+    link_send(p, flit_of(p, e + 1), FAULT_NONE, 0, 0);
+    link_idle(p, 40);
+    link_ready(p, 1, 100);
+    link_quiet(p, 20);
+    wanted[0] = {KIND_ACK, 10'(e)};
+    wanted[1] = {KIND_NAK, 10'(e + 1)};
+    wanted[2] = {KIND_ACK, 10'(e + 2)};
+    for (int k = 0; k < 3; k++) begin
+      if (link_requests(p) == 0) begin
+        fail($sformatf("port %0d: held NAK case request %0d missing, expected %h", p, k, wanted[k]));
+        break;
+      end
+      check_equal($sformatf("port %0d held NAK case request %0d", p, k), link_pop(p), wanted[k]);
+    end
+    while (link_requests(p) > 0) begin
+      fail($sformatf("port %0d: extra request %h in the held NAK case", p, link_pop(p)));
+    end
+    expect_range(p, e, 3);
+  endtask
+
   // Script of the ACK and NAK rules, run on one port
   task automatic run_script(input int p);
     logic [31:0] word;
@@ -304,6 +349,7 @@
           burst = 0;
         end
         5: begin
+          stray_flit(p);
           link_stray(p, {32{$urandom}});
           link_idle(p, 40);
         end
@@ -334,10 +380,10 @@
       end
     end
     fork
-      run_script(0);
-      run_script(1);
-      run_script(2);
-      run_script(3);
+      begin run_script(0); held_nak(0); end
+      begin run_script(1); held_nak(1); end
+      begin run_script(2); held_nak(2); end
+      begin run_script(3); held_nak(3); end
     join
     settle();
     check_counters();
@@ -459,6 +505,7 @@
     set_offset(1, STANDARD_OFFSETS[1]);
 
     load_while_comparing();
+    rewrite_while_comparing();
     clear_during_traffic();
 
     // seq_clear and CLEAR together
@@ -546,6 +593,41 @@
 
     // from now on every compare uses the new rows
     traffic(0, 128, 0, 0, 0, 0);
+    settle();
+    check_counters();
+  endtask
+
+  // Part 7 of rows 8 to 23 is written again, with the bytes it holds, into
+  // every site while each port compares clean flits at line rate. A compare
+  // then starts every third cclk cycle, so most of the writes meet a compare
+  // read of another row, and no flit may fail.
+  task automatic rewrite_while_comparing();
+    realtime start;
+    int flits_before;
+    bit loaded;
+    loaded = 0;
+    for (int s = 0; s < 4; s++) begin
+      all_variants(s, 2);
+    end
+    flits_before = exp_flits[0] + exp_flits[1] + exp_flits[2] + exp_flits[3];
+    start = $realtime;
+    fork
+      while (!loaded) traffic(0, 64, 0, 0, 0, 0);
+      while (!loaded) traffic(1, 64, 0, 0, 0, 0);
+      while (!loaded) traffic(2, 64, 0, 0, 0, 0);
+      while (!loaded) traffic(3, 64, 0, 0, 0, 0);
+      begin
+        for (int r = 8; r < 24; r++) begin
+          reg_write_word(REG_PAT_ADDR, {12'd0, 4'hF, 4'd0, 6'(r), 6'd56});
+          for (int w = 0; w < 8; w++) begin
+            reg_write_word(REG_PAT_DATA, pattern[r][1792 + 32 * w +: 32]);
+          end
+        end
+        loaded = 1;
+      end
+    join
+    $display("pattern rewrite: 16 parts in %0.0f ns, %0d flits compared", ($realtime - start) / 1ns,
+             exp_flits[0] + exp_flits[1] + exp_flits[2] + exp_flits[3] - flits_before);
     settle();
     check_counters();
   endtask
