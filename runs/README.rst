@@ -109,6 +109,67 @@ stage. Each run has a record beside this page where it needed one.
      - 0
      - 0
      - 2,848
+   * - r04
+     - db83b26
+     - fcu_top
+     - GDS, clock root beside the divider, partition views from the routed partition
+     - +68.2 (hclk, routed, with wires)
+     - 0
+     - +48.1 (scanclk)
+     - 0
+     - 0
+     - 2,666
+   * - s02
+     - 6447c75
+     - fcu_port
+     - whole sign-off on a layout partly from an earlier session's database
+     - +4.1 (setup func SS, sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0 (sign-off DRC passed)
+     - 6,881
+   * - s03
+     - db83b26
+     - fcu_top
+     - whole sign-off, stopped after 48 minutes
+     - -462.3 (output setup to a scan port, sign-off)
+     - 8 endpoints
+     - -395.3 (shift FF, 3,354 endpoints)
+     - 0
+     - not reached
+     - 2,666
+   * - s04
+     - 41a2763
+     - fcu_port
+     - whole sign-off of the rebuilt layout, recorded
+     - -2.8 (setup func SS, one endpoint, sign-off)
+     - -2.8
+     - +12.5 (sign-off)
+     - 0
+     - 0 (sign-off DRC passed)
+     - 6,939
+   * - m02
+     - 7a4eb58
+     - fcu_port
+     - sign-off's function checks with coverage and mutants, the mutants 13 minutes at four threads
+     - passes, 26 of 30 and 16 of 20 caught, eight survivors listed in the README
+     -
+     -
+     -
+     -
+     -
+   * - m02
+     - 7a4eb58
+     - fcu_top
+     - sign-off's function checks with coverage and mutants, the mutants 15 minutes at four threads
+     - passes, 27 of 30 and 18 of 20 caught, five survivors listed in the README
+     -
+     -
+     -
+     -
+     -
+@S05ROWS@
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -121,4 +182,11 @@ A trial of the top on views of the routed partition (r03, commit
 was not taken.
 
 Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
-``r02_closure.rst``, ``c01_clean_build.rst``, ``r03_routed_views.rst``.
+``r02_closure.rst``, ``c01_clean_build.rst``, ``r03_routed_views.rst``,
+``r04_top_clock_root.rst``, ``s02_partition_signoff.rst``,
+``s03_top_signoff.rst``, ``s04_partition_signoff.rst``,
+``s05_top_signoff.rst``, ``m02_mutant_tests.rst``.
+
+Routed figures of runs before r04 came from stage reports in which the timer
+saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
+always extracted.

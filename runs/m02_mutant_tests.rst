@@ -3,7 +3,7 @@ Run m02: bench checks for the mutant survivors
 
 Sign-off's lock, design, bench, coverage and mutant checks ran on both
 levels at four threads, the partition first and the top after it, with the
-bench of branch func-tests. The RTL is the same as in c02. Both levels pass
+bench of commit ``7a4eb58``. The RTL is the same as in c02. Both levels pass
 every one of these checks, and the rows for the partition's mutants and for
 coverage at both levels came out of ``signoff/pending``.
 
