@@ -169,7 +169,37 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
-@S05ROWS@
+   * - r05
+     - dce0f1c
+     - fcu_top
+     - GDS, with repeated scan ports and shift constraints fixed
+     - +89.2 (rxclk, routed, with wires)
+     - 0
+     - +16.1 (scanclk_hclk)
+     - 0
+     - 0
+     - 19,336 cells
+   * - s05
+     - dce0f1c
+     - fcu_top
+     - whole sign-off of r05's layout, recorded
+     - every setup path met; min period -22.2 at the partition cclk pins
+     - -88.7 (four pins)
+     - met (sign-off)
+     - 0
+     - 0 (routing check)
+     - 19,336 cells
+   * - c03
+     - 02ac958
+     - both
+     - landing checks in a clean clone, 37 minutes on a loaded machine
+     - every step passes; the routed DEFs equal s04's and r05's
+     -
+     -
+     -
+     -
+     -
+
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
