@@ -138,6 +138,18 @@ covers the chains as well as the functional paths. Only the paths that
 ``scanclk`` launches into functional data are false here, and no path from
 ``test_mode`` is timed, since it is static within a mode.
 
+At the top the ``hclk`` declared on the ``hclk`` test mux output would stop
+``scanclk`` there, so the flow constraints add a combinational copy of
+``scanclk`` on that pin once the tree is built (two clocks on one pin stop
+the tree builder before). It is combinational because ``scanclk`` also
+reaches the divider through the ``cclk`` mux while ``test_mode`` is free,
+which would time its late edge through the divider. The top's scan inputs
+get the same bound from the functional clocks as the partition's, and the
+flow's scan inputs carry 100 ps less minimum delay than sign-off's, since the
+flow picks the scan ports' reference register with both corners loaded. In
+shift the partitions' PHY bus and ack ready pins are functional endpoints
+like the pattern and control pins, since they feed only D pins inside.
+
 Port budgets
 ------------
 
