@@ -24,8 +24,10 @@ from the partition's worst internal path as the views session times it.
 The 4,191 unbuffered ports and the 4,176 nets without parasitics are the
 abutted PHY pins (run s03's record, ``make check-abutment``), listed as
 ``tool:`` items. The IR figure is read at one node per partition and was not
-analysed further. The DRC, mutant, levels and record checks had not ended
-when this record was written; the pending list says what they gave.
+analysed further. DRC, gate-level simulation and the mutant draw pass. Levels is open, because
+the partition's run s04 fails, and the run wrote the top's rows of
+``runs/signoff.csv``. The run took 118 minutes, 35 of them in DRC. Worst
+setup +89.2 ps, worst hold +2.9 ps.
 
 Own checks, SS unless stated:
 
