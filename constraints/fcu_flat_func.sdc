@@ -14,3 +14,7 @@ foreach site {0 1 2 3} {
   set_false_path -hold -from [get_clocks rxclk$site] -to [get_clocks cclk]
   set_false_path -hold -from [get_clocks cclk] -to [get_clocks rxclk$site]
 }
+
+# The pattern writers' multicycle to their write data copies, in each partition
+set pattern_writer_scopes [list u_port0/ u_port1/ u_port2/ u_port3/]
+source [file join $here fcu_port_pattern_load.sdc]

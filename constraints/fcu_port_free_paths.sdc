@@ -5,6 +5,7 @@ source [file join $here fcu_port_derates.sdc]
 source [file join $here fcu_port_interface.sdc]
 source [file join $here fcu_port_scan_ports.sdc]
 source [file join $here fcu_port_crossings.sdc]
+source [file join $here fcu_port_pattern_load.sdc]
 source [file join $here fcu_port_resets.sdc]
 
 # Scan enable from the tester

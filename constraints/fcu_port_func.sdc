@@ -11,6 +11,7 @@ source [file join $here fcu_port_hclk_lag.sdc]
 source [file join $here fcu_port_derates.sdc]
 source [file join $here fcu_port_interface.sdc]
 source [file join $here fcu_port_crossings.sdc]
+source [file join $here fcu_port_pattern_load.sdc]
 source [file join $here fcu_port_resets.sdc]
 
 # The scan ports are static in functional use, since scan_en is 0 and no

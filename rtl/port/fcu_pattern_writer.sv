@@ -126,4 +126,34 @@ module fcu_pattern_writer (
     assign write_data[row] = data_copy;
   end
 
+`ifndef SYNTHESIS
+  // The copies take part_data at the cclk falling edge in the second cclk
+  // cycle after its hclk edge, one and a half cclk cycles after it was
+  // launched, never at the falling edge in the first: their clock gate opens
+  // with load_data, which follows the capture by one cclk cycle. The
+  // constraints time the path with that multicycle. part_data changes only
+  // at hclk edges, which are cclk rising edges, so each copy's clock edge
+  // must find the value that stood at the cclk falling edge before it. The
+  // check starts with the first reset, before which nothing is defined.
+  logic [255:0] part_data_at_fall;
+  logic         check_armed = 1'b0;
+
+  always @(negedge cclk) begin
+    part_data_at_fall <= part_data;
+    if (rst_fall === 1'b1) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  for (genvar row = 0; row < 2; row++) begin : g_check
+    property data_copy_multicycle;
+      @(posedge g_row[row].data_clock) disable iff (!check_armed || rst_fall !== 1'b0 || scan_en !== 1'b0)
+        part_data == part_data_at_fall;
+    endproperty
+
+    assert property (data_copy_multicycle)
+      else $error("pattern writer: write data copy %0d taken half a cycle after part_data changed", row);
+  end
+`endif
+
 endmodule
