@@ -15,3 +15,46 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 } else {
   set_clock_latency -source [dict get $hclk_lag fast] [get_clocks hclk]
 }
+
+# Clock-path variation between the two trunks at the top
+#
+# The cclk and hclk trunks part at the cclk test mux at the top and run about
+# 750 um apart to each partition pin, and hclk passes the divider and its own
+# mux on the way. Timed flat, the late and the early arrival of each clock at
+# our pins differ by about a quarter of that path (on-chip variation and the
+# input capacitance ranges of the trunk inverters), which the single lag
+# above leaves out. A path between hclk and cclk inside the partition sees
+# both trunks, so its uncertainty carries that difference: the most the
+# late launch clock and the early capture clock stand apart at any partition
+# pin, beyond the lag timed here, plus 5 ps for the trunks' change from one
+# build to the next (flat timing of run s07, constraints document, section
+# on the hclk lag). Between clocks the uncertainty replaces that of the
+# capture clock, which is therefore added in.
+#                       setup        hold
+#   hclk to cclk        86 72 67     109 90 81     slow typical fast
+#   cclk to hclk        109 90 81    86 72 67
+set trunk_spread {
+  slow    {hclk_cclk {86 109} cclk_hclk {109 86}}
+  typical {hclk_cclk {72 90}  cclk_hclk {90 72}}
+  fast    {hclk_cclk {67 81}  cclk_hclk {81 67}}
+}
+set capture_uncertainty {cclk {20 10} hclk {40 10}}
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set role $::env(SIGNOFF_ROLE)
+  set spread [dict get $trunk_spread $role]
+} else {
+  # The flow times every corner with the fast lag. Hold takes the fast
+  # spread, which covers the slower corners with their longer lag. Setup
+  # takes the slow spread, moved by the lag that the flow leaves out at the
+  # slow corner: it delays the hclk launch and the hclk capture by that much.
+  set spread [dict get $trunk_spread fast]
+  set lag_gap [expr {[dict get $hclk_lag slow] - [dict get $hclk_lag fast]}]
+  dict set spread hclk_cclk [list [expr {[lindex [dict get $trunk_spread slow hclk_cclk] 0] + $lag_gap}] [lindex [dict get $spread hclk_cclk] 1]]
+  dict set spread cclk_hclk [list [expr {[lindex [dict get $trunk_spread slow cclk_hclk] 0] - $lag_gap}] [lindex [dict get $spread cclk_hclk] 1]]
+}
+foreach {pair from to} {hclk_cclk hclk cclk cclk_hclk cclk hclk} {
+  lassign [dict get $spread $pair] setup_extra hold_extra
+  lassign [dict get $capture_uncertainty $to] setup_base hold_base
+  set_clock_uncertainty -setup [expr {$setup_base + $setup_extra}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {$hold_base + $hold_extra}] -from [get_clocks $from] -to [get_clocks $to]
+}
