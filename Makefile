@@ -278,15 +278,27 @@ bench:
 bench-port:
 	signoff run signoff/fcu_port.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/fcu_port.function
 
-# Whole sign-off of one level, and of every level from a clean build
+# Whole sign-off of one level, and of every level from a clean build.
+# SIGNOFF_FLAGS passes --record or --release to each run.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-port signoff-top signoff
 signoff-port: final-port
-	signoff run signoff/fcu_port.toml -j $(NUM_CORES)
+	signoff run signoff/fcu_port.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: final-top abstract-port
-	signoff run signoff/fcu_top.toml -j $(NUM_CORES)
+	signoff run signoff/fcu_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-signoff: signoff-port signoff-top own-checks xcheck
+# The top's run reads the partition's whole run for its levels check, so it
+# follows that run, while the top's layout is built beside it. Every step
+# runs even when an earlier one fails, and the target fails at the end if
+# any did.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -j2 signoff-port final-top abstract-port || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
 
 # Landing gate on the flow's own results of one level
 .PHONY: gate-port gate-top
