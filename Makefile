@@ -211,6 +211,10 @@ endef
 $(eval $(call level_rules,fcu_port,port))
 $(eval $(call level_rules,fcu_top,top))
 
+# The partition's floorplan plan is written with its floorplan, and the top's
+# floorplan reads it
+$(BUILD)/fcu_port/floorplan/floorplan.json: $(BUILD)/fcu_port/floorplan.odb ;
+
 # Partition abstract: LEF and one Liberty a corner, each corner in a session of
 # its own, from constraints without the top's driving cells
 VIEWS_SDC := constraints/fcu_port_views.sdc

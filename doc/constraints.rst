@@ -108,6 +108,67 @@ pessimism on source latency, so every ``hclk`` hold check would lose their
 difference. The timing views of the partition are written without the lag,
 because the top supplies it.
 
+The lag alone does not describe the two trunks. They part at the ``cclk``
+test mux at the top, and ``hclk`` also passes the divider and its own mux, so
+about 250 ps of ``cclk`` path and 400 ps of ``hclk`` path at SS are not
+shared. Timed flat, the late and the early arrival of a clock at a partition
+pin differ by about a quarter of its unshared path, half of it from the 5 %
+derate and half from the range of the trunk inverters' input capacitance in
+Liberty. A path from ``hclk`` to ``cclk`` inside a partition sees the late
+``hclk`` against the early ``cclk`` for setup and the other way round for
+hold, so flat timing found 62 to 104 ps more or less lag than the partition's
+own run had assumed (run s07):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late ``hclk`` less early ``cclk``, most (ps)
+     - Early ``hclk`` less late ``cclk``, least (ps)
+     - Lag in the SDC (ps)
+   * - SS
+     - 220.1 (``u_port0``)
+     - 35.4 (``u_port1``)
+     - 139
+   * - TT
+     - 168.4 (``u_port0``)
+     - 15.7 (``u_port1``)
+     - 101
+   * - FF
+     - 141.4 (``u_port0``)
+     - 3.2 (``u_port3``)
+     - 79
+
+The partition's record transfer from the falling ``cclk`` edge to ``hclk``
+then had +79.2 ps alone at SS (run s06) and -22.9 ps flat, and its pattern
+load from ``hclk`` to ``cclk`` lost hold flat at FF (-25.7 ps). We carry the
+difference in the partition as clock uncertainty between the two clocks, in
+each direction, on top of the capture clock's own, with 5 ps more because the
+trunks move a little from one build to the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``hclk`` to ``cclk``, setup / hold (ps)
+     - ``cclk`` to ``hclk``, setup / hold (ps)
+   * - SS
+     - 20 + 86 / 10 + 109
+     - 40 + 109 / 10 + 86
+   * - TT
+     - 20 + 72 / 10 + 90
+     - 40 + 90 / 10 + 72
+   * - FF
+     - 20 + 67 / 10 + 81
+     - 40 + 81 / 10 + 67
+
+The flow, which times every corner with the FF lag, takes the FF figures for
+hold, which cover the slower corners with their longer lag, and the SS
+figures for setup, moved by the 60 ps of lag that it leaves out at SS. The
+figures are measured on the trunks as built, so a change to the trunks or to
+the clock generation cells means measuring them again with the flat clock
+check.
+
 Modes
 -----
 
@@ -289,9 +350,18 @@ crossings keep a bound and lose only their hold check:
 The crossing bounds are one period of the faster clock, so that a Gray
 pointer never shows two changed bits to its synchronizer. The reset bounds
 only keep the wires buffered, since the shortest reset lasts 16 ns.
-``cclk`` and ``hclk`` are never excepted. The falling-edge registers on the
-window write port, the pattern write data, the record transfer and the log
-write port need no exception either.
+``cclk`` and ``hclk`` are never excepted, with one multicycle between them.
+The pattern writer launches ``part_data`` at an ``hclk`` edge, and its
+falling-edge write data copies take it one and a half ``cclk`` cycles later,
+because their clock gate opens with ``load_data``, a cycle after the capture.
+Their setup check moves from the first falling edge to the second, and their
+hold check stays at the falling edge before the launch, where it is without
+the exception. The assertion ``data_copy_multicycle`` in the pattern writer
+checks at every copy's clock edge that ``part_data`` has not changed since
+the falling edge before, in every bench run. It failed in every run on a copy
+of the design whose gate opened with the capture instead (run m04). The
+falling-edge registers on the window write port, the record transfer and the
+log write port need no exception.
 
 The sign-off configurations list the same crossings under ``[[crossing]]``.
 The Gray pointers and release flags are synchronizers, and the queue entries

@@ -148,7 +148,7 @@ module fcu_pattern_writer (
   for (genvar row = 0; row < 2; row++) begin : g_check
     property data_copy_multicycle;
       @(posedge g_row[row].data_clock) disable iff (!check_armed || rst_fall !== 1'b0 || scan_en !== 1'b0)
-        part_data == part_data_at_fall;
+        part_data === part_data_at_fall;
     endproperty
 
     assert property (data_copy_multicycle)
