@@ -215,6 +215,9 @@ $(eval $(call level_rules,fcu_top,top))
 # floorplan reads it
 $(BUILD)/fcu_port/floorplan/floorplan.json: $(BUILD)/fcu_port/floorplan.odb ;
 
+# The top's GDS merge reads the partition's
+$(BUILD)/fcu_port/final.gds: $(BUILD)/fcu_port/final.def ;
+
 # Partition abstract: LEF and one Liberty a corner, each corner in a session of
 # its own, from constraints without the top's driving cells
 VIEWS_SDC := constraints/fcu_port_views.sdc

@@ -269,6 +269,36 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - t01
+     - 5f7af97 (s07's layout), sign-off 1.6d
+     - fcu_top
+     - sign-off's parasitics and electrical checks alone, to try the tool: rows again
+     - both still fail on the 4,176 abutted nets and 4,196 abutted pins; every other electrical item passes
+     -
+     -
+     -
+     -
+     -
+   * - m04
+     - aa6ccc0
+     - fcu_port
+     - sign-off's bench check, on the commit and on a copy whose write data gate opens with the capture
+     - 17 of 17 items pass; the copy fails all 11 runs on the new assertion
+     -
+     -
+     -
+     -
+     -
+   * - rc1
+     - a864c23
+     - both
+     - make signoff in a clean clone, stopped at its first step
+     - make -j2 asked for the partition's floorplan plan before the partition's floorplan had run; the reset check then failed on the new assertion with unknown pattern data (fixed in 1063f1e)
+     -
+     -
+     -
+     -
+     -
 
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
