@@ -38,7 +38,9 @@ edge:
 
 The first form of the assertion took ``load_data`` as its condition instead of
 the copies' clock, and passed on the broken copy. It was rewritten before the
-commit.
+commit. The four-state reset check then failed on it (run rc1), because
+unknown pattern data never equals itself, so commit ``1063f1e`` compares with
+``===``. The broken copy still fails all 11 runs with that form.
 
 With the multicycle, the partition's own timing on the s06 layout shows the
 path at +589.2 ps setup and +353.0 ps hold at SS. Mutants ignore assertions,

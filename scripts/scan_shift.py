@@ -14,14 +14,21 @@ from pathlib import Path
 SCAN_FLOP = re.compile(r"^SDF([HL])x\d+_ASAP7_75t_")
 LOCKUP = re.compile(r"^D([HL])Lx\d+_ASAP7_75t_")
 REPEATER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
-INVERTING_GATE = re.compile(r"^(INV|NAND|NOR|AOI|OAI)\w*_ASAP7_75t_")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_")
+# Clock-path cells by polarity. The trees use CKINVDC as well as INV, and a
+# cell in neither list stops the trace rather than being taken as a buffer.
+INVERTING_GATE = re.compile(r"^(INV|CKINV|NAND|NOR|AOI|OAI|A2O1A1I|A2O1A1O1I|O2A1O1I|MAJI)\w*_ASAP7_75t_")
+NON_INVERTING_GATE = re.compile(r"^(BUF|HB|AND|OR|AO\d+x|OA\d+x|ICG|MAJx)\w*_ASAP7_75t_")
 OUTPUT_PINS = ("Q", "QN", "Y", "GCLK", "CON", "SN", "H", "L")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 # Repeaters that port buffering and hold repair may put between two scan
 # cells (ten on one routed partition chain)
 MOST_HOPS = 64
+# Cycles shifted beyond the longest predicted chain, and the fewest bits that
+# a measured delay must match. A chain that comes out up to 32 cycles later
+# than predicted is then still measured and reported with its delay.
 EXTRA_CYCLES = 64
+MATCHED_BITS = 32
 
 
 def strip_comments(text):
@@ -121,6 +128,10 @@ class Module:
         return self.find(self.pins_of[label][pin][0])
 
 
+class UnknownPolarity(Exception):
+    pass
+
+
 def clock_inverted(view, stack, net, clock_ports, depth=0):
     """Whether a clock pin's net sees the shift clock inverted, or None if no path to it is found."""
     if depth > 64:
@@ -141,8 +152,13 @@ def clock_inverted(view, stack, net, clock_ports, depth=0):
     inputs = ["CLK"] if master.startswith("ICG") else [pin for pin in pins if pin not in OUTPUT_PINS]
     for pin in inputs:
         found = clock_inverted(view, stack, view.find(pins[pin][0]), clock_ports, depth + 1)
-        if found is not None:
-            return found != bool(INVERTING_GATE.match(master))
+        if found is None:
+            continue
+        if INVERTING_GATE.match(master):
+            return not found
+        if NON_INVERTING_GATE.match(master):
+            return found
+        raise UnknownPolarity(f"{master} {label}")
     return None
 
 
@@ -205,7 +221,10 @@ def trace_chain(modules, views, top, start_port, clock_ports):
             return cells, None, f"loop at {key}"
         seen.add(key)
         edge = SCAN_FLOP.match(master).group(1) if kind == "flop" else LOCKUP.match(master).group(1)
-        inverted_clock = clock_inverted(view, stack, view.output_net(label, "CLK"), clock_ports)
+        try:
+            inverted_clock = clock_inverted(view, stack, view.output_net(label, "CLK"), clock_ports)
+        except UnknownPolarity as cell:
+            return cells, None, f"the clock of {key} passes {cell}, whose polarity is not known"
         if inverted_clock is None:
             return cells, None, f"no path from the scan clock to the clock pin of {key}"
         if inverted_clock:
@@ -288,6 +307,7 @@ def write_bench(top, module, chains, out_dir, seed):
     lines.append("  logic observed [CHAINS][CYCLES];")
     lines.append("  int found;")
     lines.append("  bit same;")
+    lines.append("  bit flip;")
     lines.append("  initial begin")
     inputs = [name for name, direction, _ in port_list(module) if direction == "input" and name not in from_scan_clock]
     for name in inputs:
@@ -309,17 +329,21 @@ def write_bench(top, module, chains, out_dir, seed):
         lines.append(f"      observed[{index}][cycle] = {chain['out']};")
     lines.append("      #1000;")
     lines.append("    end")
-    # Each chain's delay is found as the shift at which the whole pattern comes out
+    # Each chain's delay and polarity are found as the shift at which the whole
+    # pattern comes out, the predicted polarity tried first
     for index, chain in enumerate(chains):
-        flip = " ^ 1'b1" if chain["inverted"] else ""
+        first = 1 if chain["inverted"] else 0
         lines.append("    found = -1;")
-        lines.append(f"    for (int lag = 1; lag <= CYCLES - {EXTRA_CYCLES} && found < 0; lag++) begin")
-        lines.append("      same = 1;")
-        lines.append(f"      for (int cycle = lag; cycle < CYCLES && same; cycle++)")
-        lines.append(f"        if (observed[{index}][cycle] !== (pattern[{index}][cycle - lag]{flip})) same = 0;")
-        lines.append("      if (same) found = lag;")
+        lines.append("    for (int attempt = 0; attempt < 2 && found < 0; attempt++) begin")
+        lines.append(f"      flip = attempt ^ {first};")
+        lines.append(f"      for (int lag = 1; lag <= CYCLES - {MATCHED_BITS} && found < 0; lag++) begin")
+        lines.append("        same = 1;")
+        lines.append(f"        for (int cycle = lag; cycle < CYCLES && same; cycle++)")
+        lines.append(f"          if (observed[{index}][cycle] !== (pattern[{index}][cycle - lag] ^ flip)) same = 0;")
+        lines.append("        if (same) found = lag;")
+        lines.append("      end")
         lines.append("    end")
-        lines.append(f"    $display(\"CHAIN {index} LAG %0d\", found);")
+        lines.append(f"    $display(\"CHAIN {index} LAG %0d INVERTED %0d\", found, flip);")
     lines.append("    $finish;")
     lines.append("  end")
     lines.append("endmodule")
@@ -410,22 +434,25 @@ def main():
     with open(log_path, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=out_dir)
     log_text = log_path.read_text()
-    measured = {int(index): int(lag) for index, lag in re.findall(r"^CHAIN (\d+) LAG (-?\d+)", log_text, re.M)}
+    measured = {int(index): (int(lag), inverted == "1")
+                for index, lag, inverted in re.findall(r"^CHAIN (\d+) LAG (-?\d+) INVERTED ([01])", log_text, re.M)}
     passed = result.returncode == 0 and len(measured) == len(chains)
     if not passed:
         print(f"  the simulation did not finish (exit {result.returncode}); see {log_path}")
     for index, chain in enumerate(chains):
         if index not in measured:
             continue
-        lag = measured[index]
+        lag, inverted = measured[index]
+        polarity = "inverted" if inverted else "not inverted"
         if lag < 0:
             print(f"  {chain['in']}: the pattern never came out whole at {chain['out']}")
             passed = False
-        elif lag != chain["lag"]:
-            print(f"  {chain['in']}: the pattern came out after {lag} cycles, not {chain['lag']}")
+        elif lag != chain["lag"] or inverted != chain["inverted"]:
+            expected = "inverted" if chain["inverted"] else "not inverted"
+            print(f"  {chain['in']}: the pattern came out after {lag} cycles, {polarity}, where {chain['lag']} cycles, {expected}, were predicted")
             passed = False
         else:
-            print(f"  {chain['in']}: the pattern came out whole after {lag} cycles")
+            print(f"  {chain['in']}: the pattern came out whole, {polarity}, after {lag} cycles")
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 
