@@ -58,18 +58,3 @@ foreach {pair from to} {hclk_cclk hclk cclk cclk_hclk cclk hclk} {
   set_clock_uncertainty -setup [expr {$setup_base + $setup_extra}] -from [get_clocks $from] -to [get_clocks $to]
   set_clock_uncertainty -hold [expr {$hold_base + $hold_extra}] -from [get_clocks $from] -to [get_clocks $to]
 }
-
-# Half-cycle paths on cclk
-#
-# Both cclk edges come down the same trunk, and a path from one edge to the
-# other inside the partition gets only part of the trunk's early-late spread
-# back as reconvergence credit when timed flat. Flat timing of the routed
-# design with the spread above (commit ce88d24, build at eight threads) found
-# 35 to 45 ps less setup slack on these paths than the partition alone, at
-# every corner, so they carry that much more setup uncertainty, with 5 ps
-# added at SS. Their hold checks stand half a cycle apart and need none.
-set edge_spread {slow 50 typical 45 fast 45}
-set edge_extra [dict get $edge_spread [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]]
-set edge_setup [expr {[lindex [dict get $capture_uncertainty cclk] 0] + $edge_extra}]
-set_clock_uncertainty -setup $edge_setup -rise_from [get_clocks cclk] -fall_to [get_clocks cclk]
-set_clock_uncertainty -setup $edge_setup -fall_from [get_clocks cclk] -rise_to [get_clocks cclk]
