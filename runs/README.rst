@@ -299,6 +299,36 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - rc2
+     - 1063f1e
+     - both
+     - make signoff in a clean clone, stopped at its first step
+     - make -j2 asked for the partition's GDS before the partition's finish stage had run (fixed in fe88f2d)
+     -
+     -
+     -
+     -
+     -
+   * - k01
+     - 5f7af97 (s07's layout)
+     - fcu_top
+     - own scan check, read chain by chain
+     - the check took the two CKINVDCx16 of the top's scanclk tree for buffers; fixed in f33b627, after which all 34 chains come out whole as predicted
+     -
+     -
+     -
+     -
+     -
+   * - rc4
+     - ca7b754
+     - fcu_port
+     - make signoff in a clean clone, stopped in the partition's finish stage
+     - with 45 to 50 ps more setup uncertainty on cclk half-cycle paths: -40.8 (cclk, global route, record transfer gate enable)
+     - -591.0
+     -
+     -
+     - 100 left after eight rounds; extraction stopped on shorts
+     -
 
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
