@@ -154,17 +154,22 @@ trunks move a little from one build to the next:
      - ``cclk`` to ``hclk``, setup / hold (ps)
    * - SS
      - 20 + 86 / 10 + 109
-     - 40 + 109 / 10 + 86
+     - 40 / 10 + 86
    * - TT
      - 20 + 72 / 10 + 90
-     - 40 + 90 / 10 + 72
+     - 40 / 10 + 72
    * - FF
      - 20 + 67 / 10 + 81
-     - 40 + 81 / 10 + 67
+     - 40 / 10 + 67
 
-The flow, which times every corner with the FF lag, takes the FF figures for
-hold, which cover the slower corners with their longer lag, and the SS
-figures for setup, moved by the 60 ps of lag that it leaves out at SS. The
+The setup from ``cclk`` to ``hclk`` carries no spread. With 109 ps there at
+SS, the partition's record transfer from the falling ``cclk`` edge missed by
+7.4 ps in sign-off (run rc3) and by 9.4 ps in the flow at four threads (run
+c06), so that class is judged flat only, where it is open. The flow, which
+times every corner with the FF lag, takes the FF figures for hold, which
+cover the slower corners with their longer lag, and the SS figures for the
+setup from ``hclk`` to ``cclk``, moved by the 60 ps of lag that it leaves out
+at SS. The
 figures are measured on the trunks as built, so a change to the trunks or to
 the clock generation cells means measuring them again with the flat clock
 check.

@@ -319,6 +319,26 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - rc3
+     - fe88f2d
+     - fcu_port
+     - make signoff in a clean clone, stopped during the partition's run, before its clocks, sdc, constrained, exceptions, levels, goals, faults and record checks
+     - -7.4 (setup func SS, sign-off, record transfer to count[2], one endpoint); every other judged check passed, mutants included
+     -
+     - passes at every corner (sign-off)
+     -
+     - 0 (sign-off DRC)
+     -
+   * - c06
+     - 7ab5174
+     - both
+     - landing checks in a clean clone with an empty build folder, 17 minutes
+     - 8 of 9 steps; the partition's flow gate failed on hclk setup -9.4 ps at four threads (the same record transfer)
+     -
+     -
+     -
+     -
+     -
    * - rc4
      - ca7b754
      - fcu_port
