@@ -73,7 +73,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        if not re.fullmatch(r"[a-z]\d+", args.run):
+        if not re.fullmatch(r"[a-z]+\d+", args.run):
             raise ReportError(f"run name {args.run!r} is not of the form s05")
         sessions = {}
         for path in args.dumps:

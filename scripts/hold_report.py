@@ -157,7 +157,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        if not re.fullmatch(r"[a-z]\d+", args.run):
+        if not re.fullmatch(r"[a-z]+\d+", args.run):
             raise ReportError(f"run name {args.run!r} is not of the form s05")
         classes = read_classes(args.classes)
         class_names = [entry["name"] for entry in classes] + [OTHER]
