@@ -339,6 +339,16 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - c07
+     - d480a96
+     - both
+     - landing checks in a clean clone with an empty build folder, 16 minutes
+     - every step passes (9 of 9); the partition's flow gate reads hclk setup +43.8 ps at four threads
+     -
+     -
+     -
+     -
+     -
    * - rc4
      - ca7b754
      - fcu_port
@@ -348,6 +358,36 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      - 100 left after eight rounds; extraction stopped on shorts
+     -
+   * - s08
+     - d480a96
+     - fcu_port
+     - whole sign-off in run rc5, recorded
+     - +17.1 (setup func SS, sign-off); SIGNOFF PASS
+     - 0
+     - +12.7 (shift FF, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 6,813
+   * - s09
+     - d480a96
+     - fcu_top
+     - whole sign-off in run rc5, recorded
+     - +9.5 (setup func SS, sign-off); SIGNOFF OPEN on the two tool: rows
+     - 0
+     - +3.7 (shift FF, sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 2,840
+   * - rc5
+     - d480a96
+     - both
+     - make signoff in a clean clone with an empty build folder, 110 minutes: s08, s09, own checks, reset check
+     - own checks: flat func setup at SS -32.8 (53 endpoints), lag windows and the partition's cclk tree fail; every other own check passes
+     -
+     - flat +15.2 (func FF), +3.6 (shift FF)
+     -
+     -
      -
 
 
@@ -366,7 +406,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``r04_top_clock_root.rst``, ``s02_partition_signoff.rst``,
 ``s03_top_signoff.rst``, ``s04_partition_signoff.rst``,
 ``s05_top_signoff.rst``, ``m02_mutant_tests.rst``, ``r06_top_clock_trunks.rst``, ``g01_top_grid.rst``, ``s06_partition_signoff.rst``,
-``s07_top_signoff.rst``.
+``s07_top_signoff.rst``, ``m04_data_copy_multicycle.rst``,
+``rc5_release_candidate.rst``.
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
