@@ -10,11 +10,13 @@ register port and the scan ports to it, and feeds its supply straps from the
 chip grid. The partition views are handed over as well, for the chip's own
 timing and checks.
 
-The block is not signed off yet. Figures below name the run that gave them:
-s06 is the last whole sign-off run of the partition and s07 that of the top,
-with the project's own clock, flat timing and scan checks on the same
-parasitics. Earlier figures come from s04 and s05, and the power grid from
-runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
+The block is not signed off yet: the partition passes sign-off, and the top
+passes every check but two that the sign-off command cannot judge on its
+abutted pins (see "Open items" below). Figures below name the run that gave
+them. s08 is the whole sign-off run of the partition and s09 that of the top,
+both from one ``make signoff`` of commit ``d480a96`` in a clean clone (run
+rc5), with the project's own clock, flat timing and scan checks on the same
+layouts and parasitics. The power grid's sum comes from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
 interface", and the floorplan and budgets behind these notes are derived in
 "Sirente-FCU plan" and "Timing constraints".
 
@@ -165,16 +167,16 @@ sequencer as ``seq_hclk``. Each PHY clock enters its partition directly.
    * - ``cclk``
      - 1.5 GHz
      - 650 ps, pin to sink
-     - 631.7 ps flat (s07), of which 328 to 343 ps from the pin to the
+     - 644.8 ps flat (s09), of which 316.4 to 340.2 ps from the pin to the
        partition pins
    * - ``hclk`` (internal, from ``cclk``)
      - 750 MHz
      - 760 ps, ``cclk`` pin to sink
-     - 630.6 ps flat (s07), 508.8 ps at TT and 448.7 ps at FF
+     - 662.6 ps flat (s09), 521.0 ps at TT and 459.1 ps at FF
    * - ``rxclk0`` to ``rxclk3``
      - 1.0 GHz
      - 380 ps from the partition pin
-     - 257.7 ps flat (s07)
+     - 274.9 ps flat (s09)
    * - ``rclk``
      - 100 MHz
      -
@@ -195,7 +197,8 @@ below. The crossing registers between the two clocks then see ``hclk`` 0 to
 40 ps after ``cclk``. The lag comes from the top's divider, its test
 multiplexer and a trim of lightly loaded gates beside them, so that it scales
 from corner to corner as the partition's tree difference does. The measured
-figures are flat, on the routed top with sign-off's parasitics (s07).
+figures are flat, on the routed top with sign-off's parasitics (s09), from
+the late arrivals of both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -210,29 +213,33 @@ figures are flat, on the routed top with sign-off's parasitics (s07).
    * - SS
      - 128 to 150
      - 139
-     - 152.6
-     - 125.9
-     - 151.7
-     - 134.1
+     - 154.8
+     - 135.5
+     - 157.1
+     - 139.3
    * - TT
      - 89 to 113
      - 101
-     - 108.6
-     - 92.6
-     - 105.2
-     - 92.4
+     - 108.2
+     - 98.9
+     - 107.4
+     - 94.7
    * - FF
      - 70 to 89
      - 79
-     - 84.2
-     - 74.6
-     - 79.6
-     - 69.4
+     - 82.4
+     - 79.1
+     - 80.0
+     - 70.0
 
-Three of the twelve figures lie up to 3 ps outside their window, because the
-routed trunks differ by up to 20 ps from one build to the next (run r06). At
-the crossing registers the lag is -11.0 to 35.5 ps over the three corners
-(s07), which is open.
+Two of the twelve figures lie up to 7 ps outside their window at SS, because
+the routed trunks differ by up to 20 ps from one build to the next (runs r06
+and rc5). At the crossing registers the lag is -10.8 to 49.8 ps over the
+three corners (s09), which is open. The partitions' constraints carry, beyond
+the lag, the early-late spread of the two trunks at their pins, for hold and
+for setup from ``hclk`` to ``cclk`` ("Timing constraints", section
+"Clocks"). A chip that rebuilds or retimes the trunks must measure that
+spread again.
 
 Resets
 ------
@@ -276,17 +283,17 @@ from its grid above, and never connects to a partition directly.
      - Value
      - Run
    * - power of one partition, workload at TT
-     - 189.9 mW, 271 mA at 0.7 V
-     - s04
+     - 190.0 mW, 271 mA at 0.7 V
+     - s08
    * - power of the whole top, workload at TT
-     - 774.8 mW, about 1.11 A at 0.7 V
-     - s05
+     - 775.4 mW, about 1.11 A at 0.7 V
+     - s09
    * - static IR drop inside a partition
-     - 1.09% VDD, 1.05% VSS (limit 1.5%)
-     - g02
+     - 1.09% (7.6 mV, limit 1.5%)
+     - s08
    * - static IR drop of the top
-     - 0.42% VDD, 0.40% VSS (limit 1.5%)
-     - g03
+     - 0.42% (2.9 mV, limit 1.5%)
+     - s09
 
 The 3% static drop of the specification is shared between the levels,
 because their drops add: 1.5% in each partition and 1.5% at the top, counted
@@ -303,9 +310,11 @@ Scan
 
 The design is fully scanned with 34 chains. Chains 0 and 1 belong to the top,
 and chain ``2 + 8*n + k`` is chain ``k`` of partition ``n``. The top's chains
-hold 3,618 flops together, and each partition's eight chains 7,697 (s04),
-34,406 flops in all (s05). The scan shift simulation of s05 passed every
-pattern through every chain of the routed netlist.
+hold 3,618 flops together, and each partition's eight chains 7,953, 35,430
+flops in all. The project's scan shift simulation of the routed netlists (run
+rc5) passed every pattern through every chain, each with the delay and
+polarity traced from the netlist. The top's two chains invert, and so does
+chain 7 of each partition.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and clocks
 ``scanclk`` at up to 100 MHz. The test multiplexers then put ``scanclk`` on
@@ -472,9 +481,7 @@ on them is an estimate. They carry a 10% derate in every timing run, and their
 power is the specification's figure, not a characterization. The estimates
 are:
 
-- every slack on a path into or out of a window, pattern or log memory, among
-  them the partition's worst setup path (-2.8 ps at SS, s04, into a pattern
-  memory's write data)
+- every slack on a path into or out of a window, pattern or log memory
 - the partition Liberty's arcs and minimum period where they pass through a
   memory
 - the memories' 40 mW a partition and 3.2 mW at the top, and every power and
@@ -490,43 +497,28 @@ Open items
      - Figure
      - Run
      - Status
-   * - partition setup at SS, func
-     - -2.8 ps, one endpoint into a pattern memory
-     - s04
-     - open, no ECO run
-   * - ``cclk`` insertion, pin to sink
-     - 910.8 ps (650)
-     - s05
-     - trunks being redesigned
-   * - ``hclk`` insertion from the ``cclk`` pin
-     - 932.0 ps (760)
-     - s05
-     - trunks being redesigned
-   * - ``hclk`` lag at the partition pins, SS, TT and FF
-     - to be measured
-     -
-     - trunks and trim being redesigned
-   * - ``cclk`` skew across the hierarchy
-     - 644.2 ps (120)
-     - s05
-     - trunks being redesigned
-   * - flat timing, func
-     - setup ``cclk`` -71.3 ps, hold ``cclk`` -616.7 ps at SS
-     - s05
-     - follows the clock redesign
-   * - minimum period at each partition ``cclk`` pin
-     - 688.8 ps from the partition Liberty (666.65)
-     - s05
+   * - the top's parasitics and port-buffer checks
+     - 4,176 nets and 4,196 pins on the abutted PHY and partition pins
+     - s09
+     - open; the sign-off command cannot judge pins that lie on a hardened
+       block's pins, and the project's abutment check holds each to one pin
+   * - flat setup at SS, ``cclk`` half-cycle paths into the record transfer
+     - -32.8 ps, 53 endpoints
+     - rc5
+     - open; +12.1 ps in the partition alone
+   * - ``hclk`` lag at the partition pins, SS
+     - 135.5 to 157.1 ps (128 to 150)
+     - rc5
+     - open, no ECO stage yet
+   * - ``hclk`` lag at the crossing registers
+     - -10.8 to 49.8 ps (0 to 40)
+     - rc5
      - open
-   * - slew at ``u_portN/scan_out[3]``
-     - 366.5 ps at SS (320)
-     - s05
-     - open
-   * - static IR drop of the top
-     - 4.76% (1.5)
-     - s05
-     - top grid being redesigned
+   * - ``cclk`` tree inside the partition
+     - 315.8 ps (300)
+     - s08
+     - open; the flat insertion of 644.8 ps is within its 650
    * - sign-off of both levels
+     - partition SIGNOFF PASS, top SIGNOFF OPEN
+     - s08, s09
      - not signed off
-     - s04, s05
-     - open
