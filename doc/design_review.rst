@@ -106,7 +106,7 @@ and the testbench run or the flow run that covers it.
      - Split 340 ps top and 300 ps partition tree, SLVT repeaters every 110 to
        120 um on M6 and M7, wider clock wires tried once extraction confirms
        their gain.
-     - flat insertion at SS on the routed top: 631.7 ps, 320.0 ps to the partition pins (run s07)
+     - flat insertion at SS on the routed top: 644.8 ps, 316.4 to 340.2 ps to the partition pins (run rc5)
    * - R12
      - serious
      - With the partition of s04 the ``hclk`` tree is 109.6 to 128.1 ps
@@ -114,7 +114,7 @@ and the testbench run or the flow run that covers it.
        160 ps pin lag gives 31.9 to 50.4 ps there.
      - Pin lag 128 to 150 ps at SS, 89 to 113 at TT and 70 to 89 at FF (aim
        139, 101 and 79), in the top and in the partition's constraints.
-     - lag at the crossing registers, flat, at SS, TT and FF: pin lag 125.9 to 152.6 ps at SS, open (run s07)
+     - lag at the crossing registers, flat, at SS, TT and FF: pin lag 135.5 to 157.1 ps at SS, open (run rc5)
    * - R13
      - serious
      - Extra ``hclk`` delay built from trunk buffers scales about 1.3 from SS
@@ -122,7 +122,7 @@ and the testbench run or the flow run that covers it.
        139 ps lag at SS becomes 101 to 109 ps at FF.
      - The trim is built from lightly loaded gates beside the divider, and
        the trunks are copies, so their delay cancels.
-     - lag at the partition pins at FF: 69.4 to 84.2 ps for 125.9 to 152.6 at SS (run s07)
+     - lag at the partition pins at FF: 70.0 to 82.4 ps for 135.5 to 157.1 at SS (run rc5)
    * - R14
      - serious
      - The IR check ties a hardened block's current to one node per supply
@@ -132,15 +132,15 @@ and the testbench run or the flow run that covers it.
      - The top grid is built per partition instance from its origin, with
        the partition's supply pins and the top's straps placed for the
        current they carry, and the grid sum goes in the plan.
-     - sign-off IR at the top: 0.42% (run g03)
+     - sign-off IR at the top: 0.42% (runs g03 and s09)
 
 On the last runs (see the README and ``runs/``) R1 to R4 and the second
 review's cases pass their bench runs, R8's drain loop has +155 ps at placement
 and R9 passes the floorplan check. R6 and R7 follow from the matched trunks of
-run r06: flat at SS the ``cclk`` insertion is 631.7 ps and the skew across the
-hierarchy 90.9 ps (run s07), while the ``hclk`` lag at the crossing registers
-still reaches -11.5 ps. R5 and R10 are covered by the hold report of runs s06
-and s07.
+run r06: flat at SS the ``cclk`` insertion is 644.8 ps and the skew across the
+hierarchy 93.4 ps (run rc5), while the ``hclk`` lag at the crossing registers
+still reaches -10.8 ps (at FF). R5 and R10 are covered by the hold report of
+run rc5, in which hold closes at every level, mode and corner.
 
 A second review of the plan found three more cases.
 
