@@ -190,6 +190,18 @@ both clocks (a timing session on this run's layout and parasitics):
      - 70.0
 
 
+Reports and views
+-----------------
+
+After the run, in the same clone and on its databases and parasitics:
+``make hold-report RUN=rc5`` wrote ``doc/hold_report.rst`` (hold closes at
+every level, mode and corner, flat included, with hold buffers at 5.83%,
+2.67% and 5.53%), ``make boundary-model RUN=rc5`` the table below, and
+``make handoff`` every view of both levels under ``build/handoff/``, each read
+back by an open tool. The first start of ``make handoff`` stopped when the
+disk filled, in the top's functional SDC at TT, and the second completed the
+rest. ``make handoff-selftest`` was not run again here.
+
 Boundary model
 --------------
 
