@@ -349,6 +349,16 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - c08
+     - c3b1118
+     - both
+     - landing checks in a clean clone with an empty build folder, 14 minutes
+     - every step passes (9 of 9)
+     -
+     -
+     -
+     -
+     -
    * - rc4
      - ca7b754
      - fcu_port
