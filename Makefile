@@ -179,10 +179,10 @@ $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/.stamp/route
 route-$(2): $(BUILD)/$(1)/routed_timing.txt
 	cat $$<
 
-$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/final,$(BUILD)/$(1)/routed.odb flow/$(1)/config.mk $(FINAL_INPUTS_$(1)),$(DONT_USE) $(NUM_CORES)))
+$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/final,$(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb flow/$(1)/config.mk $(FINAL_INPUTS_$(1)),$(DONT_USE) $(NUM_CORES)))
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/.stamp/final
-	cp $(BUILD)/$(1)/routed.odb $(call ORFS_RESULTS,$(1))/5_route.odb
+	cp $(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb $(call ORFS_RESULTS,$(1))/5_route.odb
 	cp $(BUILD)/$(1)/routed.sdc $(call ORFS_RESULTS,$(1))/5_route.sdc
 	$$(call orfs,$(1),do-finish do-gds,final)
 	cp $(call ORFS_RESULTS,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
@@ -208,8 +208,30 @@ check-floorplan-$(2): $(BUILD)/$(1)/placed.def
 
 endef
 
+# ECO on the routed database of a level that has a table for it: threshold
+# swaps that keep every footprint, so that no wire moves (flow/eco_vt.tcl).
+# The finish then starts from the ECO's database.
+# $(1) level
+define eco_rules
+
+$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/eco,$(BUILD)/$(1)/routed.odb flow/eco_vt.tcl $(ECO_TABLE_$(1)),$(NUM_CORES)))
+
+$(BUILD)/$(1)/balanced.odb: $(BUILD)/$(1)/.stamp/eco
+	@echo 'ECO: $(1)'
+	@DB_IN=$(BUILD)/$(1)/routed.odb DB_OUT=$$@ ECO_TABLE=$(ROOT)/$(ECO_TABLE_$(1)) \
+	  $(PNR_RUN) flow/eco_vt.tcl > $(BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
+	@grep -h 'FLW-097' $(BUILD)/$(1)/eco.log
+	cp $(BUILD)/$(1)/routed.sdc $(BUILD)/$(1)/balanced.sdc
+
+endef
+
+FINAL_SOURCE_fcu_port := routed
+ECO_TABLE_fcu_top := flow/fcu_top/eco_table.tcl
+FINAL_SOURCE_fcu_top := balanced
+
 $(eval $(call level_rules,fcu_port,port))
 $(eval $(call level_rules,fcu_top,top))
+$(eval $(call eco_rules,fcu_top))
 
 # The partition's floorplan plan is written with its floorplan, and the top's
 # floorplan reads it
@@ -312,7 +334,7 @@ signoff:
 gate-port: $(BUILD)/fcu_port/routed_timing.txt
 	python3 scripts/flow_gate.py --level fcu_port --timing $< --drc $(BUILD)/fcu_port/route_drc.rpt --route-log $(BUILD)/fcu_port/route.log
 
-gate-top: $(BUILD)/fcu_top/routed_timing.txt
+gate-top: $(BUILD)/fcu_top/balanced_timing.txt
 	python3 scripts/flow_gate.py --level fcu_top --timing $< --drc $(BUILD)/fcu_top/route_drc.rpt --route-log $(BUILD)/fcu_top/route.log
 
 # Landing checks, called by .ci/run
