@@ -208,18 +208,20 @@ check-floorplan-$(2): $(BUILD)/$(1)/placed.def
 
 endef
 
-# ECO on the routed database of a level that has a table for it: threshold
-# swaps that keep every footprint, so that no wire moves (flow/eco_vt.tcl).
-# The finish then starts from the ECO's database.
+# ECO on the routed database of a level that has a table for it: pads on the
+# clock paths swapped to another threshold flavour, which moves no wire, or to
+# another cell, which is placed again and has its own nets routed again
+# (flow/eco.tcl). The finish then starts from the ECO's database.
 # $(1) level
 define eco_rules
 
-$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/eco,$(BUILD)/$(1)/routed.odb flow/eco_vt.tcl $(ECO_TABLE_$(1)),$(NUM_CORES)))
+$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/eco,$(BUILD)/$(1)/routed.odb flow/eco.tcl $(ECO_TABLE_$(1)),$(ECO_ENV_$(1)) $(NUM_CORES)))
 
 $(BUILD)/$(1)/balanced.odb: $(BUILD)/$(1)/.stamp/eco
 	@echo 'ECO: $(1)'
-	@DB_IN=$(BUILD)/$(1)/routed.odb DB_OUT=$$@ ECO_TABLE=$(ROOT)/$(ECO_TABLE_$(1)) \
-	  $(PNR_RUN) flow/eco_vt.tcl > $(BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
+	@DB_IN=$(BUILD)/$(1)/routed.odb DB_OUT=$$@ ECO_TABLE=$(ROOT)/$(ECO_TABLE_$(1)) $(ECO_ENV_$(1)) \
+	  NUM_CORES=$(NUM_CORES) DRC_OUT=$(BUILD)/$(1)/eco_drc.rpt \
+	  $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
 	@grep -h 'FLW-097' $(BUILD)/$(1)/eco.log
 	cp $(BUILD)/$(1)/routed.sdc $(BUILD)/$(1)/balanced.sdc
 
@@ -227,6 +229,8 @@ endef
 
 FINAL_SOURCE_fcu_port := routed
 ECO_TABLE_fcu_top := flow/fcu_top/eco_table.tcl
+# The routing layers of flow/fcu_top/config.mk, for cells that the ECO places again
+ECO_ENV_fcu_top := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6
 FINAL_SOURCE_fcu_top := balanced
 
 $(eval $(call level_rules,fcu_port,port))
@@ -335,7 +339,7 @@ gate-port: $(BUILD)/fcu_port/routed_timing.txt
 	python3 scripts/flow_gate.py --level fcu_port --timing $< --drc $(BUILD)/fcu_port/route_drc.rpt --route-log $(BUILD)/fcu_port/route.log
 
 gate-top: $(BUILD)/fcu_top/balanced_timing.txt
-	python3 scripts/flow_gate.py --level fcu_top --timing $< --drc $(BUILD)/fcu_top/route_drc.rpt --route-log $(BUILD)/fcu_top/route.log
+	python3 scripts/flow_gate.py --level fcu_top --timing $< --drc $(BUILD)/fcu_top/route_drc.rpt --drc $(BUILD)/fcu_top/eco_drc.rpt --route-log $(BUILD)/fcu_top/route.log
 
 # Landing checks, called by .ci/run
 .PHONY: ci-install ci-function ci-flow-port ci-flow-top

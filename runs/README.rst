@@ -399,7 +399,56 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
-
+   * - t02
+     - d480a96 (rc5's layout), sign-off 1.6d
+     - fcu_top
+     - sign-off's parasitics and electrical checks alone, to try the tool: rows again
+     - both still fail on the 4,176 abutted nets and 4,196 abutted pins; every other electrical item passes
+     -
+     -
+     -
+     -
+     -
+   * - h02
+     - f0f6900 with the partition's clock gates in SLVT
+     - fcu_port
+     - partition flow at eight threads; flat timing at SS with rc5's top
+     - flow gate -3.5 (cclk, memory write data); flat -40.3 on 1,009 endpoints; not taken
+     -
+     -
+     -
+     -
+     -
+   * - h01
+     - f0f6900 with h02's gates and 70/60 ps half-cycle uncertainty in the repair after the tree
+     - fcu_port
+     - partition flow at eight threads; flat timing at SS with rc5's top
+     - flow gate +7.2 (cclk); flat -37.7 on 752 endpoints; not taken
+     -
+     -
+     -
+     -
+     -
+   * - l01
+     - f0f6900 with BUFx6f leaf pads at u_port0 and u_port2 and a reset tap pad
+     - fcu_top
+     - top flow at eight threads on rc5's partition
+     - the routed trunks moved every pin's lag by up to 12 ps, pads unchanged or not (u_port1 +11.7); not taken
+     -
+     -
+     -
+     -
+     -
+   * - e01
+     - eab7ead's stage on a copy of rc5's build
+     - fcu_top
+     - ECO on rc5's routed top, finish, landing gate
+     - 4 threshold swaps; hand-over lag +34.6/+13.5/+3.7 at SS/TT/FF; gate passes
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -417,7 +466,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``s03_top_signoff.rst``, ``s04_partition_signoff.rst``,
 ``s05_top_signoff.rst``, ``m02_mutant_tests.rst``, ``r06_top_clock_trunks.rst``, ``g01_top_grid.rst``, ``s06_partition_signoff.rst``,
 ``s07_top_signoff.rst``, ``m04_data_copy_multicycle.rst``,
-``rc5_release_candidate.rst``.
+``rc5_release_candidate.rst``, ``h01_half_cycle_class.rst`` (h01, h02),
+``e01_eco_stage.rst`` (l01, e01, t02).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were

@@ -51,7 +51,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--timing", required=True)
-    parser.add_argument("--drc", required=True)
+    parser.add_argument("--drc", required=True, action="append", help="a router DRC report; once for each routing step")
     parser.add_argument("--route-log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -80,11 +80,13 @@ def main():
             else:
                 notes.append(line)
 
-    try:
-        drc = count_drc(args.drc)
-    except OSError as error:
-        print(f"FAIL cannot read the router's DRC report: {error}")
-        return 1
+    drc = 0
+    for report in args.drc:
+        try:
+            drc += count_drc(report)
+        except OSError as error:
+            print(f"FAIL cannot read the router's DRC report: {error}")
+            return 1
     line = f"router DRC violations {drc}"
     if drc and not listed(keys, args.level, "routing"):
         failures.append(line)

@@ -1,6 +1,8 @@
-# Threshold swaps on the routed top (flow/eco_vt.tcl). Each entry names an
+# Pads swapped on the routed top (flow/eco.tcl). Each entry names an
 # instance, how many pads on its input chain to swap, nearest first, and the
-# flavour they take.
+# threshold flavour or the cell they take. Every figure here is flat timing
+# on run rc5's routed layout with sign-off's parasitics, and after the swap
+# on the ECO's own layout with sign-off's parasitics of it.
 #
 # The hclk reset hand-over. The hclk reset register u_hclk_reset.hclk_rst
 # takes its input from the falling-edge cclk register u_hclk_reset.hold, and
@@ -23,7 +25,19 @@
 # pin, and at the crossing registers a least lag of +1.9 ps at TT and -7.3 ps
 # at FF (run e01). The FF miss stays: a pad that adds 11 ps at FF adds about
 # 25 at SS, beyond the window there.
+#
+# The pin lag of u_port0 and u_port2, 154.8 and 157.1 ps at SS in run rc5,
+# beyond 150. Every cell on their hclk path is SLVT already, so the BUFx2
+# that drives each one's hclk trunk leaf becomes a stronger buffer, placed
+# again beside the leaf, with its two nets routed again. Of BUFx3, BUFx4,
+# BUFx4f, BUFx5, BUFx6f and BUFx8, BUFx6f is fastest (142.6 and 144.6 ps at
+# SS, 75.6 and 72.2 at FF, run e02), and BUFx4f leaves both pins nearer the
+# middle of the windows: 145.9 and 147.9 ps at SS, 101.7 and 100.4 at TT,
+# 77.4 and 74.1 at FF (run e03), where the least lag at the crossing
+# registers at TT is +1.4 ps against -1.0 with BUFx6f.
 set ::eco_tap_pads {
   cclk_tap3 3 SL
   hclk_trunk_leaf3 1 L
+  hclk_trunk_leaf0 1 BUFx4f_ASAP7_75t_SL
+  hclk_trunk_leaf2 1 BUFx4f_ASAP7_75t_SL
 }
