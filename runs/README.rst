@@ -449,6 +449,26 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - e02
+     - 490c9fe's stage with BUFx6f pads, on a copy of rc5's build
+     - fcu_top
+     - ECO on rc5's routed top; sign-off's parasitics check alone on its layout
+     - pin lag inside every window; crossing registers -9.1 at FF, -1.0 at TT; 6 nets rerouted, 0 router violations
+     -
+     -
+     -
+     -
+     -
+   * - e03
+     - 490c9fe, on a copy of rc5's build
+     - fcu_top
+     - ECO by make with BUFx4f pads, landing gate; sign-off's parasitics check alone on its layout
+     - pin lag 135.5 to 147.9 at SS, 98.9 to 101.7 at TT, 73.5 to 79.1 at FF; crossing registers +4.0 to 41.0, +1.4 to 32.2, -7.3 to 34.0; gate passes
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -467,7 +487,7 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``s05_top_signoff.rst``, ``m02_mutant_tests.rst``, ``r06_top_clock_trunks.rst``, ``g01_top_grid.rst``, ``s06_partition_signoff.rst``,
 ``s07_top_signoff.rst``, ``m04_data_copy_multicycle.rst``,
 ``rc5_release_candidate.rst``, ``h01_half_cycle_class.rst`` (h01, h02),
-``e01_eco_stage.rst`` (l01, e01, t02).
+``e01_eco_stage.rst`` (l01, e01 to e03, t02).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were

@@ -1,5 +1,5 @@
-Runs l01 and e01: the lag windows, in the flow and by ECO on the routed top
-===========================================================================
+Runs l01 and e01 to e03: the lag windows, in the flow and by ECO on the routed top
+==================================================================================
 
 Run rc5 left three lag misses at the top, all measured flat with sign-off's
 parasitics:
@@ -94,9 +94,9 @@ rc5, one corner at a time, by swapping the cells in the timing session:
   ``part_write``) and -7.3 ps at FF (the phase sample). In RVT the pin lag at
   SS is 162.2 ps, beyond the window.
 - ``u_port0`` and ``u_port2`` need their ``hclk`` faster, and every cell on
-  that path is SLVT already; a faster ``BUFx6f`` has another footprint and
-  needs a new route, and slowing their ``cclk`` leaf instead would push the
-  flat ``cclk`` insertion (644.8 ps) over 650. They stay open.
+  that path is SLVT already; slowing their ``cclk`` leaf instead would push
+  the flat ``cclk`` insertion (644.8 ps) over 650. A stronger pad has another
+  footprint and needs new wires, which runs e02 and e03 add.
 
 ``make final-top gate-top`` at eight threads on a copy of rc5's build folder
 ran the stage on rc5's routed top (``ECO: 4 cells swapped``), the finish from
@@ -126,6 +126,103 @@ Flat timing on that netlist matched rc5 in every group (setup and hold, both
 modes, three corners): the only miss is still ``cclk`` setup at SS, -32.8
 ps on 53 endpoints. The figures of record for the stage come from the
 clean-clone run that follows it (rc6).
+
+Runs e02 and e03: stronger pads at ``u_port0`` and ``u_port2``
+--------------------------------------------------------------
+
+The stage (now ``flow/eco.tcl``) also takes a cell's full name. A cell of
+another outline is placed again with every other cell held where it stands,
+the fill within 4 um of it is taken out and placed again, the wires of its
+nets are removed, and an incremental global route and the detailed router
+route those nets alone. Each run applied the table to rc5's routed top (a
+copy of its build folder), wrote the layout, and ran sign-off's parasitics
+check alone on it (``--only parasitics``) for its SPEF files; the flat
+figures below time that layout with those files and rc5's partition.
+
+- e02: the pad next to each of the two leaves as ``BUFx6f``, beside the three
+  SLVT pads of ``cclk_tap3`` and the LVT pad at ``u_port3``. The stage ran in
+  five seconds, rerouted six nets (the two pads' input and output nets) and
+  left no router violation. The ``cclk`` arrivals at the four pins and the
+  lag at ``u_port1`` and ``u_port3`` came out as before to 0.1 ps, so the
+  trunks did not move.
+- Timed in the session on e02's layout, the candidates for the two pads:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Pad
+       - ``u_port0`` SS / TT / FF
+       - ``u_port2`` SS / TT / FF
+     * - ``BUFx3``
+       - 148.5 / 103.5 / 78.8
+       - 150.0 / 102.0 / 75.4
+     * - ``BUFx4``
+       - 157.5 / 110.1 / 84.1
+       - 156.5 / 106.4 / 78.7
+     * - ``BUFx4f``
+       - 145.9 / 101.7 / 77.4
+       - 147.9 / 100.3 / 74.0
+     * - ``BUFx5``
+       - 151.3 / 105.6 / 80.5
+       - 151.1 / 102.4 / 75.7
+     * - ``BUFx6f``
+       - 142.6 / 99.3 / 75.6
+       - 144.6 / 98.1 / 72.2
+     * - ``BUFx8``
+       - 151.5 / 105.9 / 81.0
+       - 150.8 / 102.2 / 75.6
+
+- e03: both pads as ``BUFx4f``, the table of commit ``490c9fe``, run by
+  ``make`` (``build/fcu_top/balanced.odb`` and the landing gate, which
+  passed); the layout is the same file as a direct run of the stage.
+
+Flat, with sign-off's parasitics of each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rc5
+     - e02 (``BUFx6f``)
+     - e03 (``BUFx4f``)
+   * - pin lag, SS (128 to 150)
+     - 154.8, 135.5, 157.1, 139.3
+     - 142.6, 135.5, 144.6, 147.8
+     - 145.9, 135.5, 147.9, 147.8
+   * - pin lag, TT (89 to 113)
+     - 108.2, 98.9, 107.4, 94.7
+     - 99.3, 98.9, 98.1, 100.4
+     - 101.7, 98.9, 100.4, 100.4
+   * - pin lag, FF (70 to 89)
+     - 82.4, 79.1, 80.0, 70.0
+     - 75.6, 79.1, 72.2, 73.5
+     - 77.4, 79.1, 74.1, 73.5
+   * - hand-over lag, SS / TT / FF (0 to 40)
+     - -5.0 / -7.7 / -8.2
+     - +34.5 / +13.5 / +3.6
+     - +34.5 / +13.5 / +3.6
+   * - crossing registers, SS
+     - -4.7 to 49.8
+     - +4.0 to 41.0
+     - +4.0 to 41.0
+   * - crossing registers, TT
+     - -7.4 to 38.6
+     - -1.0 to 32.2
+     - +1.4 to 32.2
+   * - crossing registers, FF
+     - -10.8 to 34.8
+     - -9.1 to 34.0
+     - -7.3 to 34.0
+   * - flat ``cclk`` insertion, SS (650)
+     - 644.8
+     - 644.8
+     - 644.8
+
+Every pin is inside its window at all three corners with e03. What stays
+open at the crossing registers is the most lag at SS, 41.0 ps at
+``u_port3``'s ``part_data`` against its write data copies (the pair under the
+multicycle, which the check still counts), and the least lag at FF, -7.3 ps
+at ``u_port3``'s phase sample, where the pin lag is 73.5 ps.
 
 Run t02: the tool: rows again
 -----------------------------
