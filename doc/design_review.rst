@@ -114,7 +114,7 @@ and the testbench run or the flow run that covers it.
        160 ps pin lag gives 31.9 to 50.4 ps there.
      - Pin lag 128 to 150 ps at SS, 89 to 113 at TT and 70 to 89 at FF (aim
        139, 101 and 79), in the top and in the partition's constraints.
-     - lag at the crossing registers, flat, at SS, TT and FF: pin lag 135.5 to 157.1 ps at SS, open (run rc5)
+     - lag at the crossing registers, flat, at SS, TT and FF: pin lag 135.5 to 147.9 ps at SS after the ECO stage; at the crossing registers +4.0 to 41.0 ps at SS and -7.3 ps at FF, open (run rc7)
    * - R13
      - serious
      - Extra ``hclk`` delay built from trunk buffers scales about 1.3 from SS
@@ -122,7 +122,7 @@ and the testbench run or the flow run that covers it.
        139 ps lag at SS becomes 101 to 109 ps at FF.
      - The trim is built from lightly loaded gates beside the divider, and
        the trunks are copies, so their delay cancels.
-     - lag at the partition pins at FF: 70.0 to 82.4 ps for 135.5 to 157.1 at SS (run rc5)
+     - lag at the partition pins at FF: 73.5 to 79.1 ps for 135.5 to 147.9 at SS (run rc7)
    * - R14
      - serious
      - The IR check ties a hardened block's current to one node per supply
@@ -139,7 +139,7 @@ review's cases pass their bench runs, R8's drain loop has +155 ps at placement
 and R9 passes the floorplan check. R6 and R7 follow from the matched trunks of
 run r06: flat at SS the ``cclk`` insertion is 644.8 ps and the skew across the
 hierarchy 93.4 ps (run rc5), while the ``hclk`` lag at the crossing registers
-still reaches -10.8 ps (at FF). R5 and R10 are covered by the hold report of
+still reaches -10.8 ps (at FF), and -7.3 ps after the ECO stage (run rc7). R5 and R10 are covered by the hold report of
 run rc5, in which hold closes at every level, mode and corner.
 
 A second review of the plan found three more cases.

@@ -16,7 +16,11 @@ abutted pins (see "Open items" below). Figures below name the run that gave
 them. s08 is the whole sign-off run of the partition and s09 that of the top,
 both from one ``make signoff`` of commit ``d480a96`` in a clean clone (run
 rc5), with the project's own clock, flat timing and scan checks on the same
-layouts and parasitics. The power grid's sum comes from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
+layouts and parasitics. Runs rc6 and rc7 rebuilt the partition and the top's
+routed database byte for byte; in rc7 (commit ``490c9fe``, sign-off runs s12
+and s13) the top's ECO stage then changed six clock pads between routing and
+the finish, so the lag figures below are rc7's, and s12 repeats s08's
+figures on the same partition. The power grid's sum comes from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
 interface", and the floorplan and budgets behind these notes are derived in
 "Sirente-FCU plan" and "Timing constraints".
 
@@ -197,8 +201,8 @@ below. The crossing registers between the two clocks then see ``hclk`` 0 to
 40 ps after ``cclk``. The lag comes from the top's divider, its test
 multiplexer and a trim of lightly loaded gates beside them, so that it scales
 from corner to corner as the partition's tree difference does. The measured
-figures are flat, on the routed top with sign-off's parasitics (s09), from
-the late arrivals of both clocks.
+figures are flat, on the routed top after the ECO stage with sign-off's
+parasitics (rc7), from the late arrivals of both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -213,29 +217,32 @@ the late arrivals of both clocks.
    * - SS
      - 128 to 150
      - 139
-     - 154.8
+     - 145.9
      - 135.5
-     - 157.1
-     - 139.3
+     - 147.9
+     - 147.8
    * - TT
      - 89 to 113
      - 101
-     - 108.2
+     - 101.7
      - 98.9
-     - 107.4
-     - 94.7
+     - 100.4
+     - 100.4
    * - FF
      - 70 to 89
      - 79
-     - 82.4
+     - 77.4
      - 79.1
-     - 80.0
-     - 70.0
+     - 74.1
+     - 73.5
 
-Two of the twelve figures lie up to 7 ps outside their window at SS, because
-the routed trunks differ by up to 20 ps from one build to the next (runs r06
-and rc5). At the crossing registers the lag is -10.8 to 49.8 ps over the
-three corners (s09), which is open. The partitions' constraints carry, beyond
+Every figure is inside its window. A change before routing moves the routed
+trunks by up to 12 ps at a pin (run l01), so the last trim is the ECO stage
+on the routed top, from a table timed on this layout (runs e01 to e03). At
+the crossing registers the lag is +4.0 to 41.0 ps at SS, +1.4 to 32.2 ps at
+TT and -7.3 to 34.0 ps at FF (rc7), which is open: the high end is a pair
+under a multicycle that the check counts, the low end ``u_port3``'s phase
+sample. The partitions' constraints carry, beyond
 the lag, the early-late spread of the two trunks at their pins, for hold and
 for setup from ``hclk`` to ``cclk`` ("Timing constraints", section
 "Clocks"). A chip that rebuilds or retimes the trunks must measure that
@@ -504,21 +511,17 @@ Open items
        block's pins, and the project's abutment check holds each to one pin
    * - flat setup at SS, ``cclk`` half-cycle paths into the record transfer
      - -32.8 ps, 53 endpoints
-     - rc5
-     - open; +12.1 ps in the partition alone
-   * - ``hclk`` lag at the partition pins, SS
-     - 135.5 to 157.1 ps (128 to 150)
-     - rc5
-     - open, no ECO stage yet
+     - rc5, rc7
+     - open; +12.1 ps in the partition alone (attempts rc4, h01, h02)
    * - ``hclk`` lag at the crossing registers
-     - -10.8 to 49.8 ps (0 to 40)
-     - rc5
-     - open
+     - +4.0 to 41.0 ps at SS, -7.3 to 34.0 ps at FF (0 to 40)
+     - rc7
+     - open; the lag at every partition pin is inside its window (rc7)
    * - ``cclk`` tree inside the partition
      - 315.8 ps (300)
-     - s08
+     - s08, s12
      - open; the flat insertion of 644.8 ps is within its 650
    * - sign-off of both levels
      - partition SIGNOFF PASS, top SIGNOFF OPEN
-     - s08, s09
+     - s08, s09; s12, s13
      - not signed off

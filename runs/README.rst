@@ -469,6 +469,76 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - rc6
+     - eab7ead
+     - both
+     - make signoff in a clean clone with an empty build folder, 120 minutes: s10, s11, own checks, reset check
+     - partition and routed top byte for byte as rc5; crossing-register lag +4.0 to 49.8 at SS, +1.9 to 38.6 at TT, -7.3 to 34.8 at FF; other own checks as rc5
+     -
+     -
+     -
+     -
+     -
+   * - s10
+     - eab7ead
+     - fcu_port
+     - whole sign-off in run rc6, recorded
+     - +17.1 (setup func SS, sign-off); SIGNOFF PASS
+     -
+     -
+     -
+     -
+     -
+   * - s11
+     - eab7ead
+     - fcu_top
+     - whole sign-off in run rc6, recorded
+     - +9.5 (setup func SS, sign-off); SIGNOFF OPEN on the two tool: rows
+     -
+     -
+     -
+     -
+     -
+   * - c09
+     - 490c9fe
+     - both
+     - landing checks in a clean clone with an empty build folder, 19 minutes beside rc7
+     - every step passes (9 of 9)
+     -
+     -
+     -
+     -
+     -
+   * - s12
+     - 490c9fe
+     - fcu_port
+     - whole sign-off in run rc7, recorded
+     - +17.1 (setup func SS, sign-off); SIGNOFF PASS
+     -
+     -
+     -
+     -
+     -
+   * - s13
+     - 490c9fe
+     - fcu_top
+     - whole sign-off in run rc7, recorded
+     - +9.5 (setup func SS, sign-off); SIGNOFF OPEN on the two tool: rows
+     -
+     -
+     -
+     -
+     -
+   * - rc7
+     - 490c9fe
+     - both
+     - make signoff in a clean clone with an empty build folder, 134 minutes: s12, s13, own checks, reset check
+     - own checks: pin lag inside every window; flat func setup at SS -32.8 (53 endpoints), crossing-register lag (41.0 at SS, -7.3 at FF) and the partition's cclk tree fail; every other own check passes
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -487,7 +557,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``s05_top_signoff.rst``, ``m02_mutant_tests.rst``, ``r06_top_clock_trunks.rst``, ``g01_top_grid.rst``, ``s06_partition_signoff.rst``,
 ``s07_top_signoff.rst``, ``m04_data_copy_multicycle.rst``,
 ``rc5_release_candidate.rst``, ``h01_half_cycle_class.rst`` (h01, h02),
-``e01_eco_stage.rst`` (l01, e01 to e03, t02).
+``e01_eco_stage.rst`` (l01, e01 to e03, t02),
+``rc7_release_candidate.rst`` (rc6, rc7).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were

@@ -18,7 +18,7 @@ fcu_port,wire_length_um,656985
 fcu_top,bench_cclk_per_flit,1.99
 fcu_top,bench_lanes,16
 fcu_top,cclk_per_flit_x16,1.99
-fcu_top,cell_area_um2,2840.46
+fcu_top,cell_area_um2,2840.55
 fcu_top,core_area_um2,244123
 fcu_top,die_area_um2,244123
 fcu_top,excepted_endpoints,16841
@@ -30,4 +30,4 @@ fcu_top,power_mw,775.408
 fcu_top,setup_slack_ns,0.009479
 fcu_top,synth_cells,8445
 fcu_top,timed_endpoints,16644
-fcu_top,wire_length_um,665279
+fcu_top,wire_length_um,665280
