@@ -539,6 +539,16 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - c10
+     - 9a9fead
+     - both
+     - landing checks in a clean clone with an empty build folder, 16 minutes
+     - every step passes (9 of 9)
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which

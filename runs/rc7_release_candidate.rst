@@ -111,9 +111,13 @@ RUN=rc7`` flagged the same classes as rc5 (the PHY inputs' setup, 18.0 ps
 pessimistic at the top at SS, and the scan classes of s07), and no
 difference moved by more than 1.6 ps. ``make build/fcu_top/final.png`` drew
 ``doc/images/fcu_top_routed.png``; the partition's picture is unchanged.
+``make handoff`` built every view of both levels and read each one back;
+``make handoff-selftest`` was not run again.
 
 Landing checks
 --------------
 
 Run c09 ran ``.ci/run`` on a clean clone of ``490c9fe`` with an empty
-``HOME``: 9 of 9 steps passed in 1,133 s, beside rc7.
+``HOME``: 9 of 9 steps passed in 1,133 s, beside rc7. Run c10 ran it on
+``9a9fead``, whose later commits change only documents, run records and
+``signoff/pending``: 9 of 9 in 955 s, beside ``make handoff``.
