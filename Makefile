@@ -249,10 +249,10 @@ $(BUILD)/fcu_port/final.gds: $(BUILD)/fcu_port/final.def ;
 VIEWS_SDC := constraints/fcu_port_views.sdc
 ABSTRACT_SOURCE ?= final
 
-# $(call abstract_corner,CORNER,DATABASE,OUT_DIR)
+# $(call abstract_corner,CORNER,DATABASE,OUT_DIR[,SPEF])
 define abstract_corner
-	@echo 'views: fcu_port $(1)'
-	@CORNER=$(1) CORNER_LIBS='$(call corner_libs,$(1))' DB_IN=$(2) SDC_IN=$(VIEWS_SDC) OUT_DIR=$(3) \
+	@echo 'views: fcu_port $(1)$(if $(4), with $(4))'
+	@CORNER=$(1) CORNER_LIBS='$(call corner_libs,$(1))' DB_IN=$(2) SDC_IN=$(VIEWS_SDC) OUT_DIR=$(3) SPEF_IN=$(4) \
 	  PROPAGATED=$(if $(filter placed,$(ABSTRACT_SOURCE)),0,1) EXTRACTED=$(if $(filter routed final,$(ABSTRACT_SOURCE)),1,0) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) flow/abstract.tcl > $(3)/abstract_$(1).log 2>&1 || { tail -20 $(3)/abstract_$(1).log; exit 1; }
 
@@ -266,6 +266,30 @@ $(PORT_VIEWS)/fcu_port.lef: $(BUILD)/fcu_port/$(ABSTRACT_SOURCE).odb flow/abstra
 abstract-port: $(PORT_VIEWS)/fcu_port.lef
 
 $(PORT_VIEWS)/fcu_port_%.lib: $(PORT_VIEWS)/fcu_port.lef ;
+
+# Sign-off views: the partition's Liberty at each corner from the final
+# partition with the parasitics of its whole sign-off run, one corner a
+# session. The top's sign-off, its own checks and reports and the hand-off
+# read these. The top's layout reads the abstract above, with the flow's own
+# extraction, since it is built beside the partition's sign-off run.
+SIGNOFF_PORT ?= $(BUILD)/signoff/fcu_port
+SIGNOFF_VIEWS := $(BUILD)/fcu_port/views
+SIGNOFF_VIEW_CORNERS := SS TT FF
+VIEWS_SDC_FILES := $(VIEWS_SDC) constraints/fcu_port_free_clocks.sdc constraints/fcu_port_free_paths.sdc
+$(eval $(call stamp_rule,$(BUILD)/fcu_port/.stamp/views,$(BUILD)/fcu_port/final.odb flow/abstract.tcl $(VIEWS_SDC_FILES) \
+  $(foreach corner,$(SIGNOFF_VIEW_CORNERS),$(SIGNOFF_PORT)/parasitics/$(corner).spef),$(SIGNOFF_VIEW_CORNERS)))
+
+$(SIGNOFF_PORT)/parasitics/%.spef:
+	@echo "missing: $@, the parasitics of the partition's whole sign-off run (make signoff-port)"; exit 1
+
+$(SIGNOFF_VIEWS)/fcu_port_SS.lib: $(BUILD)/fcu_port/.stamp/views
+	mkdir -p $(@D)
+	$(foreach corner,$(SIGNOFF_VIEW_CORNERS),$(call abstract_corner,$(corner),$(BUILD)/fcu_port/final.odb,$(@D),$(SIGNOFF_PORT)/parasitics/$(corner).spef))
+
+$(SIGNOFF_VIEWS)/fcu_port_%.lib: $(SIGNOFF_VIEWS)/fcu_port_SS.lib ;
+
+.PHONY: views-port
+views-port: $(SIGNOFF_VIEWS)/fcu_port_SS.lib
 
 .PHONY: check-floorplan
 check-floorplan: check-floorplan-port check-floorplan-top
@@ -318,7 +342,7 @@ SIGNOFF_FLAGS ?=
 signoff-port: final-port
 	signoff run signoff/fcu_port.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: final-top abstract-port
+signoff-top: final-top abstract-port views-port
 	signoff run signoff/fcu_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # The top's run reads the partition's whole run for its levels check, so it

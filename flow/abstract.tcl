@@ -1,4 +1,6 @@
-# Partition abstract: timing view of one corner, and at the slow corner the LEF
+# Partition abstract: timing view of one corner, and at the slow corner the LEF.
+# With SPEF_IN set, the view reads those parasitics (sign-off's extraction of
+# the final partition) and no LEF is written.
 
 set corner $::env(CORNER)
 foreach lib $::env(CORNER_LIBS) {
@@ -13,7 +15,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
-if {$::env(EXTRACTED)} {
+set spef_in [expr {[info exists ::env(SPEF_IN)] ? $::env(SPEF_IN) : ""}]
+if {$spef_in ne ""} {
+  read_spef $spef_in
+} elseif {$::env(EXTRACTED)} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(OUT_DIR)/fcu_port_$corner.spef
   read_spef $::env(OUT_DIR)/fcu_port_$corner.spef
@@ -23,6 +28,6 @@ if {$::env(EXTRACTED)} {
 
 write_timing_model -library_name fcu_port_$corner -cell_name fcu_port $::env(OUT_DIR)/fcu_port_$corner.lib
 
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $spef_in eq ""} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/fcu_port.lef
 }

@@ -34,9 +34,11 @@ spef_of = $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef)
 spefs_shell = $$(ls $(BUILD)/signoff/$(1)/parasitics/$$corner.spef 2>/dev/null)
 flat_spefs_shell = $$(ls $(BUILD)/signoff/fcu_top/parasitics/$$corner.spef 2>/dev/null) \
   $$(f=$(BUILD)/signoff/fcu_port/parasitics/$$corner.spef; if [ -f $$f ]; then for p in $(PORTS); do echo $$p=$$f; done; fi)
-EXTRA_LIBS_fcu_top := $(PORT_VIEWS)/fcu_port_%CORNER%.lib
-EXTRA_LEFS_fcu_top := $(PORT_VIEWS)/fcu_port.lef
+# With sign-off's parasitics the top reads the partition's sign-off views,
+# before that the flow's abstract
 REQUIRE_SPEF := $(if $(filter final routed,$(CHECK_STAGE)),1,0)
+EXTRA_LIBS_fcu_top := $(if $(filter 1,$(REQUIRE_SPEF)),$(SIGNOFF_VIEWS),$(PORT_VIEWS))/fcu_port_%CORNER%.lib
+EXTRA_LEFS_fcu_top := $(PORT_VIEWS)/fcu_port.lef
 CHECK_ENV = REQUIRE_SPEF=$(REQUIRE_SPEF) SPEF_FIRST=1 FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LIBS='$(EXTRA_LIBS_$(CHECK_LEVEL))' EXTRA_LEFS='$(EXTRA_LEFS_$(CHECK_LEVEL))'
 FLAT_ENV = REQUIRE_SPEF=$(REQUIRE_SPEF) SPEF_FIRST=1 FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) TOP=fcu_top
 

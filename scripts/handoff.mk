@@ -126,7 +126,7 @@ $(HANDOFF)/fcu_port/fcu_port.lef: $(PORT_VIEWS)/fcu_port.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/fcu_port/fcu_port_%.lib: $(PORT_VIEWS)/fcu_port_%.lib
+$(HANDOFF)/fcu_port/fcu_port_%.lib: $(SIGNOFF_VIEWS)/fcu_port_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 

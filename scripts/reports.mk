@@ -1,7 +1,6 @@
 # Hold report by endpoint class, and the partition's timing view against flat timing
 
 REPORT_DIR := $(BUILD)/reports
-SIGNOFF_PORT ?= $(BUILD)/signoff/fcu_port
 SIGNOFF_TOP ?= $(BUILD)/signoff/fcu_top
 PORT_LAYOUT = $(SIGNOFF_PORT)/layout/final.v
 TOP_LAYOUT = $(SIGNOFF_TOP)/layout/final.v
@@ -17,11 +16,11 @@ report_run = $(if $(filter-out undefined,$(origin RUN)),$(RUN),$(error RUN must 
 # Design, libraries and parasitics of one session: $(call session_inputs,LEVEL,CORNER)
 session_inputs = $(strip \
   $(if $(filter fcu_port,$(1)),$(PORT_LAYOUT) $(SIGNOFF_PORT)/parasitics/$(2).spef) \
-  $(if $(filter fcu_top,$(1)),$(TOP_LAYOUT) $(SIGNOFF_TOP)/parasitics/$(2).spef $(PORT_VIEWS)/fcu_port_$(2).lib) \
+  $(if $(filter fcu_top,$(1)),$(TOP_LAYOUT) $(SIGNOFF_TOP)/parasitics/$(2).spef $(SIGNOFF_VIEWS)/fcu_port_$(2).lib) \
   $(if $(filter flat,$(1)),$(TOP_LAYOUT) $(PORT_LAYOUT) $(SIGNOFF_TOP)/parasitics/$(2).spef $(SIGNOFF_PORT)/parasitics/$(2).spef))
 session_env = $(strip \
   $(if $(filter fcu_port,$(1)),TOP=fcu_port DESIGN_IN='$(PORT_LAYOUT)' SPEFS='$(SIGNOFF_PORT)/parasitics/$(2).spef') \
-  $(if $(filter fcu_top,$(1)),TOP=fcu_top DESIGN_IN='$(TOP_LAYOUT)' SPEFS='$(SIGNOFF_TOP)/parasitics/$(2).spef' EXTRA_LIBS='$(PORT_VIEWS)/fcu_port_%CORNER%.lib') \
+  $(if $(filter fcu_top,$(1)),TOP=fcu_top DESIGN_IN='$(TOP_LAYOUT)' SPEFS='$(SIGNOFF_TOP)/parasitics/$(2).spef' EXTRA_LIBS='$(SIGNOFF_VIEWS)/fcu_port_%CORNER%.lib') \
   $(if $(filter flat,$(1)),TOP=fcu_top DESIGN_IN='$(TOP_LAYOUT) $(PORT_LAYOUT)' \
     SPEFS='$(SIGNOFF_TOP)/parasitics/$(2).spef $(foreach port,$(PORTS),$(port)=$(SIGNOFF_PORT)/parasitics/$(2).spef)'))
 session_sdc = constraints/$(if $(filter fcu_port,$(1)),fcu_port,$(if $(filter flat,$(1)),fcu_flat,fcu_top))_$(2).sdc

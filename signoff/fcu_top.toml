@@ -19,12 +19,13 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
 # The port partition, hardened once and placed four times, with the memories
-# inside it
+# inside it. Its Liberty views are written from the final partition with the
+# parasitics of the partition's own sign-off run (make views-port).
 [[macro]]
 name = "fcu_port"
 lef = "build/fcu_port/abstract/fcu_port.lef"
 gds = "build/fcu_port/final.gds"
-lib = { SS = "build/fcu_port/abstract/fcu_port_SS.lib", TT = "build/fcu_port/abstract/fcu_port_TT.lib", FF = "build/fcu_port/abstract/fcu_port_FF.lib" }
+lib = { SS = "build/fcu_port/views/fcu_port_SS.lib", TT = "build/fcu_port/views/fcu_port_TT.lib", FF = "build/fcu_port/views/fcu_port_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
