@@ -32,8 +32,20 @@ $(eval $(call check_netlist,fcu_top,$(CHECK_TOP_DB)))
 # is a shell variable of the recipes, so the files are looked up in the shell.
 spef_of = $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef)
 spefs_shell = $$(ls $(BUILD)/signoff/$(1)/parasitics/$$corner.spef 2>/dev/null)
+# Flat sessions read the top's SPEF, then the joins of the top ports that lie
+# on partition pins (scripts/abutted_spef.py), then the partition's SPEF once a
+# copy, whose networks are added to the joins at the partition pin. Without the
+# joins these nets keep their wire capacitance but lose the resistance.
+flat_joins_of = $(CHECK_DIR)/fcu_top/abutted_$(basename $(notdir $(CHECK_TOP_DB)))_$(1).spef
+FLAT_JOINS = $(foreach corner,$(CHECK_CORNERS),$(if $(and $(call spef_of,fcu_top,$(corner)),$(call spef_of,fcu_port,$(corner))),$(call flat_joins_of,$(corner))))
 flat_spefs_shell = $$(ls $(BUILD)/signoff/fcu_top/parasitics/$$corner.spef 2>/dev/null) \
+  $$(if [ -f $(BUILD)/signoff/fcu_top/parasitics/$$corner.spef ] && [ -f $(BUILD)/signoff/fcu_port/parasitics/$$corner.spef ]; then echo $(call flat_joins_of,$$corner); fi) \
   $$(f=$(BUILD)/signoff/fcu_port/parasitics/$$corner.spef; if [ -f $$f ]; then for p in $(PORTS); do echo $$p=$$f; done; fi)
+
+$(call flat_joins_of,%): $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(BUILD)/signoff/fcu_top/parasitics/%.spef scripts/abutted_spef.py
+	mkdir -p $(@D)
+	python3 scripts/abutted_spef.py $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) --top-spef $(BUILD)/signoff/fcu_top/parasitics/$*.spef --out $@
+
 # With sign-off's parasitics the top reads the partition's sign-off views,
 # before that the flow's abstract
 REQUIRE_SPEF := $(if $(filter final routed,$(CHECK_STAGE)),1,0)
@@ -55,11 +67,11 @@ check-clocks: $(CHECK_DB)
 	  sed -n '/^clock tree of/,$$p' $$report; \
 	done; done; exit $$status
 
-check-clocks-flat: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)
+check-clocks-flat: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(FLAT_JOINS)
 	mkdir -p $(CHECK_DIR)/fcu_top
 	status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  report=$(CHECK_DIR)/fcu_top/clocks_flat_$${corner}_$$mode.txt; \
-	  $(FLAT_ENV) CORNER=$$corner MODE=$$mode DESIGN_IN='$^' SDC_IN=constraints/fcu_flat_$$mode.sdc \
+	  $(FLAT_ENV) CORNER=$$corner MODE=$$mode DESIGN_IN='$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)' SDC_IN=constraints/fcu_flat_$$mode.sdc \
 	    SPEFS="$(flat_spefs_shell)" $(PNR_RUN) -threads $(NUM_CORES) scripts/clock_tree.tcl > $$report 2>&1 || status=1; \
 	  sed -n '/^clock tree of/,$$p' $$report; \
 	done; done; exit $$status
@@ -82,11 +94,11 @@ check-hold-buffers: $(CHECK_DB) $(CHECK_NETLIST)
 	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/hold_buffers.py $(CHECK_NETLIST) \
 	  --timing $(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/$(CHECK_LEVEL)/timing_$(CHECK_NAME)_TT_$(mode).txt)
 
-check-flat: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)
+check-flat: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(FLAT_JOINS)
 	mkdir -p $(CHECK_DIR)/fcu_top
 	status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  report=$(CHECK_DIR)/fcu_top/flat_$${corner}_$$mode.txt; \
-	  $(FLAT_ENV) CORNER=$$corner MODE=$$mode DESIGN_IN='$^' SDC_IN=constraints/fcu_flat_$$mode.sdc \
+	  $(FLAT_ENV) CORNER=$$corner MODE=$$mode DESIGN_IN='$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)' SDC_IN=constraints/fcu_flat_$$mode.sdc \
 	    SPEFS="$(flat_spefs_shell)" $(PNR_RUN) -threads $(NUM_CORES) scripts/flat_timing.tcl > $$report 2>&1 || status=1; \
 	  sed -n '/^timing of/,$$p' $$report | grep -v '^\[WARNING'; \
 	done; done; exit $$status

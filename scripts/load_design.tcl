@@ -93,8 +93,20 @@ if {[info exists ::env(REQUIRE_SPEF)] && $::env(REQUIRE_SPEF) && [llength $spef_
 if {[llength $spef_files] > 0} {
   read_parasitics $spef_files
   with_output_to_variable annotation {report_parasitic_annotation}
-  set unannotated [expr {[regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : 0}]
-  set parasitics "SPEF ([llength $spef_files] files), $unannotated drivers without parasitics"
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "FAIL: no parasitic annotation report"
+    exit 1
+  }
+  # A partly annotated driver keeps its wire capacitance but loses the
+  # resistance to its loads, so its wire delay and the slew at its loads are
+  # lost. In flat timing this is a top port on a partition pin that is not
+  # joined to the partition's network (see scripts/abutted_spef.py).
+  if {$partial > 0} {
+    puts "FAIL: $partial drivers only partly annotated, not joined to their loads by resistors"
+    exit 1
+  }
+  set parasitics "SPEF ([llength $spef_files] files), $unannotated drivers without parasitics, $partial partly"
 } elseif {$placed} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement

@@ -17,20 +17,29 @@ report_run = $(if $(filter-out undefined,$(origin RUN)),$(RUN),$(error RUN must 
 session_inputs = $(strip \
   $(if $(filter fcu_port,$(1)),$(PORT_LAYOUT) $(SIGNOFF_PORT)/parasitics/$(2).spef) \
   $(if $(filter fcu_top,$(1)),$(TOP_LAYOUT) $(SIGNOFF_TOP)/parasitics/$(2).spef $(SIGNOFF_VIEWS)/fcu_port_$(2).lib) \
-  $(if $(filter flat,$(1)),$(TOP_LAYOUT) $(PORT_LAYOUT) $(SIGNOFF_TOP)/parasitics/$(2).spef $(SIGNOFF_PORT)/parasitics/$(2).spef))
+  $(if $(filter flat,$(1)),$(TOP_LAYOUT) $(PORT_LAYOUT) $(SIGNOFF_TOP)/parasitics/$(2).spef $(call abutted_joins,$(2)) $(SIGNOFF_PORT)/parasitics/$(2).spef))
 session_env = $(strip \
   $(if $(filter fcu_port,$(1)),TOP=fcu_port DESIGN_IN='$(PORT_LAYOUT)' SPEFS='$(SIGNOFF_PORT)/parasitics/$(2).spef') \
   $(if $(filter fcu_top,$(1)),TOP=fcu_top DESIGN_IN='$(TOP_LAYOUT)' SPEFS='$(SIGNOFF_TOP)/parasitics/$(2).spef' EXTRA_LIBS='$(SIGNOFF_VIEWS)/fcu_port_%CORNER%.lib') \
   $(if $(filter flat,$(1)),TOP=fcu_top DESIGN_IN='$(TOP_LAYOUT) $(PORT_LAYOUT)' \
-    SPEFS='$(SIGNOFF_TOP)/parasitics/$(2).spef $(foreach port,$(PORTS),$(port)=$(SIGNOFF_PORT)/parasitics/$(2).spef)'))
+    SPEFS='$(SIGNOFF_TOP)/parasitics/$(2).spef $(call abutted_joins,$(2)) $(foreach port,$(PORTS),$(port)=$(SIGNOFF_PORT)/parasitics/$(2).spef)'))
 session_sdc = constraints/$(if $(filter fcu_port,$(1)),fcu_port,$(if $(filter flat,$(1)),fcu_flat,fcu_top))_$(2).sdc
 
 # Sign-off outputs are never rebuilt from here, so a missing one stops the session
 require_files = for file in $(1); do test -s $$file || { echo "missing: $$file"; exit 1; }; done
 
+# Joins of the top ports that lie on partition pins, read by the flat sessions
+# between the top's SPEF and the partition's. They are written afresh by every
+# make call, because the sign-off outputs that they come from have no rule here.
+abutted_joins = $(REPORT_DIR)/abutted_$(1).spef
+$(call abutted_joins,%): FORCE
+	@mkdir -p $(@D)
+	@$(call require_files,$(TOP_LAYOUT) $(PORT_LAYOUT) $(SIGNOFF_TOP)/parasitics/$*.spef)
+	@python3 scripts/abutted_spef.py $(TOP_LAYOUT) $(PORT_LAYOUT) --top-spef $(SIGNOFF_TOP)/parasitics/$*.spef --out $@
+
 # One timing session: $(call report_session,KIND,SCRIPT,LEVEL,MODE,CORNER)
 define report_session
-$(REPORT_DIR)/$(1)/$(3)_$(4)_$(5).txt: FORCE
+$(REPORT_DIR)/$(1)/$(3)_$(4)_$(5).txt: FORCE $(if $(filter flat,$(3)),$(call abutted_joins,$(5)))
 	@mkdir -p $$(@D)
 	@echo '$(1): $(3) $(4) $(5)'
 	@$$(call require_files,$(call session_inputs,$(3),$(5)))
