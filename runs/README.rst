@@ -549,6 +549,46 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - t03
+     - 490c9fe (rc7's layout), sign-off 1.6d
+     - fcu_top
+     - sign-off's parasitics and electrical checks alone, to try the tool: rows again
+     - both still fail on the 4,176 abutted nets and 4,196 abutted pins; every other electrical item passes
+     -
+     -
+     -
+     -
+     -
+   * - sv01
+     - a779776 on rc7's layouts
+     - fcu_port
+     - the partition's views written from sign-off's parasitics of s12, one corner a session; the top's slack, corners and boundary table timed with them
+     - top worst slacks unchanged (+9.5 setup, +3.7 hold); PHY inputs' setup at the top less flat -12.8 ps at SS (-18.0 with the flow-extracted views)
+     -
+     -
+     -
+     -
+     -
+   * - vw01
+     - rc7's layouts and sv01's views
+     - both
+     - probe of the PHY inputs' setup gap between the partition's view and flat timing
+     - the flat sessions left 1,043 boundary nets a partition unjoined to their drivers (flat setup 14.5 ps optimistic on ack0_ready); the view reads 2.5 ps under the partition alone
+     -
+     -
+     -
+     -
+     -
+   * - fs01
+     - 48318b6 on rc7's layouts
+     - both
+     - flat timing with the abutted nets joined (scripts/abutted_spef.py)
+     - partly annotated drivers 0; PHY inputs' setup at the top less flat -4.8 ps at SS, -4.2 at FF; every flat clock row unchanged
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -568,7 +608,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``s07_top_signoff.rst``, ``m04_data_copy_multicycle.rst``,
 ``rc5_release_candidate.rst``, ``h01_half_cycle_class.rst`` (h01, h02),
 ``e01_eco_stage.rst`` (l01, e01 to e03, t02),
-``rc7_release_candidate.rst`` (rc6, rc7).
+``rc7_release_candidate.rst`` (rc6, rc7),
+``sv01_signoff_views.rst`` (t03, sv01, vw01, fs01).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
