@@ -382,4 +382,4 @@ ci-flow-top: final-top gate-top
 # Four-state reset check: no control output is unknown after reset
 .PHONY: xcheck
 xcheck:
-	bash tools/xcheck.sh
+	FLOW_HOME=$(FLOW_HOME) bash tools/xcheck.sh
