@@ -20,7 +20,10 @@ layouts and parasitics. Runs rc6 and rc7 rebuilt the partition and the top's
 routed database byte for byte; in rc7 (commit ``490c9fe``, sign-off runs s12
 and s13) the top's ECO stage then changed six clock pads between routing and
 the finish, so the lag figures below are rc7's, and s12 repeats s08's
-figures on the same partition. The power grid's sum comes from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
+figures on the same partition. Run rc8 (commit ``a779776``, sign-off runs
+s14 and s15) rebuilt rc7's layouts byte for byte and signed the top off with
+the partition views written from sign-off's parasitics. Its own checks, run
+again at ``d1de468`` as k01, repeat rc7's figures. The power grid's sum comes from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
 interface", and the floorplan and budgets behind these notes are derived in
 "Sirente-FCU plan" and "Timing constraints".
 
@@ -440,9 +443,24 @@ SDC and a GDS and shows that each read-back fails on it.
      - OpenSTA
 
 The partition's Liberty is the model that the top is timed with, written from
-the final routed partition in one session per corner, from constraints
-without the top's driving cells and ``hclk`` lag. The partition's pin lag is
-therefore the top's to deliver. The SPEF of each level is the sign-off
+the final routed partition with the parasitics of the partition's sign-off
+run, in one session per corner, from constraints without the top's driving
+cells and ``hclk`` lag. The partition's pin lag is therefore the top's to
+deliver. The top's own layout flow is built beside the partition's sign-off
+run, so it reads an abstract written from the flow's extraction, which has
+5.6% more wire capacitance (run sv01).
+
+Against flat timing with both netlists and their sign-off parasitics, the
+model agrees within 5 ps on every functional class at SS and FF (run rc8,
+whose record holds the table: the PHY inputs' setup reads 4.8 ps pessimistic
+at the top at SS and 4.2 ps at FF, every other functional class within 2.1
+ps). Its setup tables read up to 2.7 ps under the
+partition alone at high input slew on the PHY pins with the longest boundary
+wire (probe vw01), which is a small optimism at the top. The scan ports
+differ by much more, since in the functional mode they are static bounds
+whose arcs fold in the partition's clock insertion, and in shift the budgets
+count from a different mean register at each level. Those differences are
+pessimistic at the top in shift. The SPEF of each level is the sign-off
 extraction of its final layout. ASAP7 has one set of extraction rules, so the
 three corners' files are equal. The top's SPEF has no parasitics on the PHY
 nets, because their top pins lie on the partition pins with no wire.
@@ -506,22 +524,22 @@ Open items
      - Status
    * - the top's parasitics and port-buffer checks
      - 4,176 nets and 4,196 pins on the abutted PHY and partition pins
-     - s09
+     - s09, s15
      - open; the sign-off command cannot judge pins that lie on a hardened
        block's pins, and the project's abutment check holds each to one pin
    * - flat setup at SS, ``cclk`` half-cycle paths into the record transfer
      - -32.8 ps, 53 endpoints
-     - rc5, rc7
+     - rc5, rc7, rc8
      - open; +12.1 ps in the partition alone (attempts rc4, h01, h02)
    * - ``hclk`` lag at the crossing registers
      - +4.0 to 41.0 ps at SS, -7.3 to 34.0 ps at FF (0 to 40)
-     - rc7
+     - rc7, rc8
      - open; the lag at every partition pin is inside its window (rc7)
    * - ``cclk`` tree inside the partition
      - 315.8 ps (300)
-     - s08, s12
+     - s08, s12, s14
      - open; the flat insertion of 644.8 ps is within its 650
    * - sign-off of both levels
      - partition SIGNOFF PASS, top SIGNOFF OPEN
-     - s08, s09; s12, s13
+     - s08, s09; s12, s13; s14, s15
      - not signed off

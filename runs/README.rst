@@ -589,6 +589,66 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - c11
+     - cf0f72f
+     - both
+     - landing checks in a clean clone with an empty build folder, in an environment emptied but for PATH, 16 minutes beside rc8
+     - 8 of 9 steps pass; the reset check read the flow's home from the environment
+     -
+     -
+     -
+     -
+     -
+   * - s14
+     - a779776
+     - fcu_port
+     - whole sign-off in run rc8, recorded
+     - +17.1 (setup func SS, sign-off); SIGNOFF PASS
+     -
+     -
+     -
+     -
+     -
+   * - s15
+     - a779776
+     - fcu_top
+     - whole sign-off in run rc8, recorded, with the partition views from sign-off's parasitics
+     - +9.5 (setup func SS, sign-off); SIGNOFF OPEN on the two tool: rows
+     -
+     -
+     -
+     -
+     -
+   * - rc8
+     - a779776
+     - both
+     - make signoff in a clean clone with an empty build folder, 108 minutes: s14, s15, own checks, reset check
+     - layouts byte for byte rc7's; own checks as rc7: flat func setup at SS -32.8 (53 endpoints), crossing-register lag (41.0 at SS, -7.3 at FF) and the partition's cclk tree fail
+     -
+     -
+     -
+     -
+     -
+   * - k01
+     - d1de468 on rc8's layouts
+     - both
+     - own checks again, flat timing with the abutted nets joined; hold report and boundary model of rc8
+     - every flat clock row as rc8's first pass, 0 partly annotated drivers; the partition view within 4.8 ps of flat timing on every functional class
+     -
+     -
+     -
+     -
+     -
+   * - c12
+     - d1de468
+     - both
+     - landing checks in a clean clone with an empty build folder, in an environment emptied but for PATH, 15 minutes
+     - every step passes (9 of 9)
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -609,7 +669,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``rc5_release_candidate.rst``, ``h01_half_cycle_class.rst`` (h01, h02),
 ``e01_eco_stage.rst`` (l01, e01 to e03, t02),
 ``rc7_release_candidate.rst`` (rc6, rc7),
-``sv01_signoff_views.rst`` (t03, sv01, vw01, fs01).
+``sv01_signoff_views.rst`` (t03, sv01, vw01, fs01),
+``rc8_release_candidate.rst`` (rc8, k01, c11, c12).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
