@@ -245,7 +245,9 @@ on the routed top, from a table timed on this layout (runs e01 to e03). At
 the crossing registers the lag is +4.0 to 41.0 ps at SS, +1.4 to 32.2 ps at
 TT and -7.3 to 34.0 ps at FF (rc7), which is open: the high end is a pair
 under a multicycle that the check counts, the low end ``u_port3``'s phase
-sample. The partitions' constraints carry, beyond
+sample. The check prints only its extreme pairs; inside the partition
+alone, at the pin lag its constraints assume, the record's transfer
+registers also lag by up to 46.8 ps at SS (probe cp01). The partitions' constraints carry, beyond
 the lag, the early-late spread of the two trunks at their pins, for hold and
 for setup from ``hclk`` to ``cclk`` ("Timing constraints", section
 "Clocks"). A chip that rebuilds or retimes the trunks must measure that

@@ -649,6 +649,16 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - cp01
+     - rc8's partition
+     - fcu_port
+     - probe of the partition's clock checks against the half-cycle paths: memory clock buffers and the copies' leaves swapped in timing sessions
+     - stronger memory buffers reach 310.7 ps (300) for 6.3 ps of the copies' margin; slower copy leaves reach 40.7 ps of lag at SS for 11 ps; 750 record transfer pairs also lag by up to 46.8 ps at SS
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -670,7 +680,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``e01_eco_stage.rst`` (l01, e01 to e03, t02),
 ``rc7_release_candidate.rst`` (rc6, rc7),
 ``sv01_signoff_views.rst`` (t03, sv01, vw01, fs01),
-``rc8_release_candidate.rst`` (rc8, k01, c11, c12).
+``rc8_release_candidate.rst`` (rc8, k01, c11, c12),
+``cp01_partition_clock_probe.rst``.
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
