@@ -659,6 +659,26 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - p02
+     - e36f06e with the two latest pattern memories' clock buffers one buffer up the tree (not committed)
+     - fcu_port
+     - partition built to GDS in a scratch clone, sign-off's parasitics alone, own clock check
+     - cclk tree 317.4 ps at SS (315.8 in s14), the rest of the tree moved by up to 8.5 ps; lag 12.6 to 45.0 at SS, -2.3 to 39.3 at FF; not taken
+     -
+     -
+     -
+     -
+     -
+   * - c13
+     - 164884e
+     - both
+     - landing checks in a clean clone with an empty build folder, in an environment emptied but for PATH, 15 minutes
+     - every step passes (9 of 9)
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -681,7 +701,7 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``rc7_release_candidate.rst`` (rc6, rc7),
 ``sv01_signoff_views.rst`` (t03, sv01, vw01, fs01),
 ``rc8_release_candidate.rst`` (rc8, k01, c11, c12),
-``cp01_partition_clock_probe.rst``.
+``cp01_partition_clock_probe.rst`` (cp01, p02).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were

@@ -1,5 +1,5 @@
 Run rc8: make signoff with the partition's sign-off views, from a clean clone
-============================================================================
+=============================================================================
 
 Run rc8 cloned commit ``a779776`` into an empty folder with an empty build
 folder and ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in 108
