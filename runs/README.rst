@@ -679,6 +679,16 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - c14
+     - 8cc0f3f
+     - both
+     - landing checks in a clean clone with an empty build folder, in an environment emptied but for PATH, 13 minutes
+     - every step passes (9 of 9)
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
