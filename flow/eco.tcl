@@ -1,9 +1,11 @@
-# ECO on the routed database: pads on clock paths swapped to another cell
+# ECO on the routed database: cells on clock paths swapped to another cell
 #
 # Reads DB_IN, applies the level's table (ECO_TABLE) and writes DB_OUT. Each
 # entry of ::eco_tap_pads is {tap count cell}: the `count` pads nearest the
 # tap on its input chain become `cell`, which is a threshold flavour (R, L or
-# SL) of the pad's own cell or a cell's full name. A flavour keeps the
+# SL) of the pad's own cell or a cell's full name. Each entry of ::eco_cells,
+# where the table sets it, is {instance cell}: that instance becomes `cell`,
+# given the same way. A flavour keeps the
 # outline and pins, so no wire moves. A cell of another outline is placed
 # anew with every other cell held where it stands, the fill around it is
 # placed again, and only its own nets are routed again; the router's report
@@ -13,6 +15,8 @@
 read_db $::env(DB_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
+set ::eco_tap_pads {}
+set ::eco_cells {}
 source $::env(ECO_TABLE)
 
 # The cell of another threshold flavour: the name ends in _R, _L or _SL
@@ -21,6 +25,16 @@ proc flavour_of {master_name flavour} {
     utl::error FLW 971 "ECO: $master_name has no threshold flavour in its name"
   }
   return ${stem}_$flavour
+}
+
+# The master a cell takes: a threshold flavour of its own cell or a full name
+proc target_master {from cell} {
+  set to_name [expr {$cell in {R L SL} ? [flavour_of $from $cell] : $cell}]
+  set to [[ord::get_db] findMaster $to_name]
+  if {$to eq "NULL"} {
+    utl::error FLW 974 "ECO: no cell $to_name"
+  }
+  return $to
 }
 
 # The buffer that drives an instance's input A, if it is one
@@ -53,15 +67,25 @@ foreach {tap_name count cell} $::eco_tap_pads {
       utl::error FLW 973 "ECO: $tap_name has $step pads ahead of it, not $count"
     }
     set from [[$pad getMaster] getName]
-    set to_name [expr {$cell in {R L SL} ? [flavour_of $from $cell] : $cell}]
-    set to [$db findMaster $to_name]
-    if {$to eq "NULL"} {
-      utl::error FLW 974 "ECO: no cell $to_name"
-    }
+    set to [target_master $from $cell]
     lappend swaps $pad $to
-    utl::info FLW 977 "ECO: [$pad getName], pad [expr {$step + 1}] ahead of $tap_name, $from to $to_name"
+    utl::info FLW 977 "ECO: [$pad getName], pad [expr {$step + 1}] ahead of $tap_name, $from to [$to getName]"
     set node $pad
   }
+}
+
+foreach {inst_name cell} $::eco_cells {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 980 "ECO: no instance $inst_name"
+  }
+  set from [[$inst getMaster] getName]
+  set to [target_master $from $cell]
+  if {$to eq [$inst getMaster]} {
+    utl::error FLW 981 "ECO: $inst_name is $from already"
+  }
+  lappend swaps $inst $to
+  utl::info FLW 977 "ECO: $inst_name, $from to [$to getName]"
 }
 
 # Cells of another outline need a place and new wires
@@ -122,9 +146,19 @@ if {[llength $moved] > 0} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  # One-site filler among them, so that any gap can be filled
+  # One-site filler among them, so that any gap can be filled, and each
+  # fill cell in every threshold flavour, since rows of mixed flavours need
+  # fill of their own implant
   if {[lsearch -glob $fill_masters FILLERxp5_*] < 0} {
     lappend fill_masters FILLERxp5_ASAP7_75t_R
+  }
+  foreach master_name $fill_masters {
+    foreach flavour {R L SL} {
+      set other [flavour_of $master_name $flavour]
+      if {[lsearch -exact $fill_masters $other] < 0 && [$db findMaster $other] ne "NULL"} {
+        lappend fill_masters $other
+      }
+    }
   }
   filler_placement $fill_masters
   foreach moved_inst $moved {
