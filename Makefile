@@ -87,6 +87,9 @@ PORT_VIEWS := $(BUILD)/fcu_port/abstract
 BLACKBOXES_fcu_top := fcu_port
 FINAL_INPUTS_fcu_top := $(BUILD)/fcu_port/final.gds
 FLOORPLAN_INPUTS_fcu_top := $(BUILD)/fcu_port/floorplan/floorplan.json $(foreach view,fcu_port.lef fcu_port_SS.lib fcu_port_FF.lib,$(PORT_VIEWS)/$(view))
+# Placement, the tree and routing time the partitions by these views, so each
+# of those stages is redone when the views change
+VIEW_INPUTS_fcu_top := $(foreach view,fcu_port_SS.lib fcu_port_FF.lib,$(PORT_VIEWS)/$(view))
 FLOORPLAN_ARGS_fcu_top := --port $(BUILD)/fcu_port/floorplan/floorplan.json
 BLOCK_LEFS_fcu_top := $(PORT_VIEWS)/fcu_port.lef
 SLOW_LIBS_fcu_port := $(SYNTH_LIBS)
@@ -120,7 +123,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/.stamp/floorplan
 .PHONY: floorplan-$(2)
 floorplan-$(2): $(BUILD)/$(1)/floorplan.odb
 
-$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/place,$(BUILD)/$(1)/floorplan.odb $(FLOW_CONSTRAINTS_$(1)) flow/$(1)/config.mk flow/scan_stitch.tcl $(wildcard flow/$(1)/*place*.tcl flow/$(1)/clock_*.tcl),$(DONT_USE) $(NUM_CORES)))
+$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/place,$(BUILD)/$(1)/floorplan.odb $(FLOW_CONSTRAINTS_$(1)) $(VIEW_INPUTS_$(1)) flow/$(1)/config.mk flow/scan_stitch.tcl $(wildcard flow/$(1)/*place*.tcl flow/$(1)/clock_*.tcl),$(DONT_USE) $(NUM_CORES)))
 
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/.stamp/place
 	cp $(BUILD)/$(1)/floorplan.odb $(call ORFS_RESULTS,$(1))/2_floorplan.odb
@@ -152,7 +155,7 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
 place-$(2): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed_timing.txt $(BUILD)/$(1)/placed.png
 	cat $(BUILD)/$(1)/placed_timing.txt
 
-$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/cts,$(BUILD)/$(1)/placed.odb $(FLOW_CONSTRAINTS_$(1)) flow/$(1)/config.mk flow/cts_before.tcl flow/cts_after.tcl $(wildcard flow/$(1)/cts_*.tcl),$(DONT_USE) $(NUM_CORES)))
+$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/cts,$(BUILD)/$(1)/placed.odb $(FLOW_CONSTRAINTS_$(1)) $(VIEW_INPUTS_$(1)) flow/$(1)/config.mk flow/cts_before.tcl flow/cts_after.tcl $(wildcard flow/$(1)/cts_*.tcl),$(DONT_USE) $(NUM_CORES)))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/.stamp/cts
 	cp $(BUILD)/$(1)/placed.odb $(call ORFS_RESULTS,$(1))/3_place.odb
@@ -165,7 +168,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/.stamp/cts
 cts-$(2): $(BUILD)/$(1)/cts_timing.txt
 	cat $$<
 
-$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/route,$(BUILD)/$(1)/cts.odb $(FLOW_CONSTRAINTS_$(1)) flow/$(1)/config.mk,$(DONT_USE) $(NUM_CORES)))
+$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/route,$(BUILD)/$(1)/cts.odb $(FLOW_CONSTRAINTS_$(1)) $(VIEW_INPUTS_$(1)) flow/$(1)/config.mk,$(DONT_USE) $(NUM_CORES)))
 
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/.stamp/route
 	cp $(BUILD)/$(1)/cts.odb $(call ORFS_RESULTS,$(1))/4_cts.odb
