@@ -230,7 +230,10 @@ $(BUILD)/$(1)/balanced.odb: $(BUILD)/$(1)/.stamp/eco
 
 endef
 
-FINAL_SOURCE_fcu_port := routed
+ECO_TABLE_fcu_port := flow/fcu_port/eco_table.tcl
+# The routing layers of flow/fcu_port/config.mk and the platform's clock layer
+ECO_ENV_fcu_port := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4
+FINAL_SOURCE_fcu_port := balanced
 ECO_TABLE_fcu_top := flow/fcu_top/eco_table.tcl
 # The routing layers of flow/fcu_top/config.mk, for cells that the ECO places again
 ECO_ENV_fcu_top := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6
@@ -238,6 +241,7 @@ FINAL_SOURCE_fcu_top := balanced
 
 $(eval $(call level_rules,fcu_port,port))
 $(eval $(call level_rules,fcu_top,top))
+$(eval $(call eco_rules,fcu_port))
 $(eval $(call eco_rules,fcu_top))
 
 # The partition's floorplan plan is written with its floorplan, and the top's
@@ -362,8 +366,8 @@ signoff:
 
 # Landing gate on the flow's own results of one level
 .PHONY: gate-port gate-top
-gate-port: $(BUILD)/fcu_port/routed_timing.txt
-	python3 scripts/flow_gate.py --level fcu_port --timing $< --drc $(BUILD)/fcu_port/route_drc.rpt --route-log $(BUILD)/fcu_port/route.log
+gate-port: $(BUILD)/fcu_port/balanced_timing.txt
+	python3 scripts/flow_gate.py --level fcu_port --timing $< --drc $(BUILD)/fcu_port/route_drc.rpt --drc $(BUILD)/fcu_port/eco_drc.rpt --route-log $(BUILD)/fcu_port/route.log
 
 gate-top: $(BUILD)/fcu_top/balanced_timing.txt
 	python3 scripts/flow_gate.py --level fcu_top --timing $< --drc $(BUILD)/fcu_top/route_drc.rpt --drc $(BUILD)/fcu_top/eco_drc.rpt --route-log $(BUILD)/fcu_top/route.log
