@@ -41,3 +41,15 @@ set ::eco_tap_pads {
   hclk_trunk_leaf0 1 BUFx4f_ASAP7_75t_SL
   hclk_trunk_leaf2 1 BUFx4f_ASAP7_75t_SL
 }
+
+# The hclk reset hand-over's data. With the partition's ECO stage the top is
+# built again against the partition's new views, and in that build the path
+# from u_cclk_reset.rst (rising cclk, early tap) to the falling-edge
+# register u_hclk_reset.hold missed by 4.2 ps of setup at SS in the flow's
+# own timing (run rc9's top, at four and at eight threads alike): half a
+# cycle, with an RVT BUFx2 that timing repair put on the data net. That
+# buffer in SLVT gives +12.4 ps with the same extraction, and hold on the
+# path stays at +105.6 ps; no wire moves.
+set ::eco_cells {
+  rebuffer6295 SL
+}
