@@ -15,7 +15,8 @@
 # SLVT give 34.6, 13.5 and 3.7 ps, the widest margin to both ends at all
 # three corners (3.7 ps). The tap's sinks then reach their clock about 35 ps
 # earlier at SS; the least setup slack into them is then +33.1 ps at SS, and
-# hold into them does not change (run e01).
+# hold into them does not change (run e01). Run rc9 replaced this entry; see
+# below.
 #
 # The pin lag of u_port3. With an SLVT BUFx2 ahead of the partition's hclk
 # trunk leaf, the lag at its pin was 139.3 ps at SS, 94.7 at TT and 70.0 at
@@ -36,20 +37,29 @@
 # 77.4 and 74.1 at FF (run e03), where the least lag at the crossing
 # registers at TT is +1.4 ps against -1.0 with BUFx6f.
 set ::eco_tap_pads {
-  cclk_tap3 3 SL
   hclk_trunk_leaf3 1 L
   hclk_trunk_leaf0 1 BUFx4f_ASAP7_75t_SL
   hclk_trunk_leaf2 1 BUFx4f_ASAP7_75t_SL
 }
 
-# The hclk reset hand-over's data. With the partition's ECO stage the top is
-# built again against the partition's new views, and in that build the path
-# from u_cclk_reset.rst (rising cclk, early tap) to the falling-edge
-# register u_hclk_reset.hold missed by 4.2 ps of setup at SS in the flow's
-# own timing (run rc9's top, at four and at eight threads alike): half a
-# cycle, with an RVT BUFx2 that timing repair put on the data net. That
-# buffer in SLVT gives +12.4 ps with the same extraction, and hold on the
-# path stays at +105.6 ps; no wire moves.
+# Run rc9 built the top again against the partition's new views (its ECO
+# stage). The top's tree then gave cclk_tap3 five pads, not six, and with the
+# three nearest in SLVT the hand-over's lag read 60.2 ps at SS, 30.5 at TT and
+# 15.8 at FF in a timing session of rc9's top with sign-off's parasitics.
+# With every pad RVT it read 22.4, 10.2 and 4.4 ps; with only the nearest in
+# SLVT 39.3, 19.1 and 9.6; with only the third nearest (cclk_tap3_pad_26200,
+# the name the tree stage gives it in this build) 33.0, 15.9 and 7.5 ps,
+# the widest margin to both ends (7.0 ps), which the entry below takes.
+#
+# The hand-over's data. In the same build the path from u_cclk_reset.rst
+# (rising cclk, early tap) to the falling-edge register u_hclk_reset.hold
+# missed by 4.2 ps of setup at SS in the flow's own timing, at four and at
+# eight threads alike, with the three nearest pads in SLVT: half a cycle,
+# with an RVT BUFx2 that timing repair put on the data net. That buffer in
+# SLVT gave +12.4 ps with the same extraction, with hold on the path at
+# +105.6 ps, and no wire moves. With the pads above, setup into the register
+# reads +42.5 ps at SS with sign-off's parasitics and the swap.
 set ::eco_cells {
+  cclk_tap3_pad_26200 SL
   rebuffer6295 SL
 }
