@@ -689,6 +689,136 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - t04
+     - 976d146 (rc8's layout), sign-off 1.6d
+     - fcu_top
+     - sign-off's parasitics and electrical checks alone, to try the tool: rows again
+     - both still fail on the 4,176 abutted nets and 4,196 abutted pins; every other electrical item passes
+     -
+     -
+     -
+     -
+     -
+   * - cp02
+     - 976d146 on rc8's partition
+     - fcu_port
+     - probe: every clock cell on the crossing registers' and memories' clock paths swapped to each threshold flavour in a timing session, the lags read flat in rc8's session, and a search for a set of swaps
+     - 17 flavour swaps, three larger buffers and a faster root delay cell estimated to meet the partition's clock checks; no flavour set meets flat lag at FF
+     -
+     -
+     -
+     -
+     -
+   * - e04
+     - cp02's set on rc8's partition
+     - fcu_port
+     - ECO stage on the routed partition, sign-off's parasitics alone, own clock check
+     - cclk tree 300.6 ps at g_part[7] (300): the moved buffer's input net routed again; lag passes
+     -
+     -
+     -
+     -
+     -
+   * - e05
+     - e04 and clkbuf_4_0__f_cclk SLVT
+     - fcu_port
+     - as e04
+     - cclk tree 298.7 ps; lag 41.8 ps at SS at offset[4] against g_part[2].part_addr[5]
+     -
+     -
+     -
+     -
+     -
+   * - e06
+     - e05 and three leaves LVT
+     - fcu_port
+     - as e04
+     - clock check passes; the record transfer gate's enable falls to +6.6 ps of setup at SS (clkbuf_leaf_35_cclk RVT)
+     -
+     -
+     -
+     -
+     -
+   * - e07
+     - 0ff4f0a (e06 with clkbuf_leaf_35_cclk as built)
+     - fcu_port
+     - as e04
+     - clock check passes at every corner: cclk tree 298.8 ps, lag 19.5 to 37.9 / 12.2 to 34.8 / 7.1 to 36.7 ps; setup +12.3, hold +15.9 func / +9.8 shift at FF
+     -
+     -
+     -
+     -
+     -
+   * - c15
+     - 0ff4f0a
+     - both
+     - landing checks in a clean clone with an empty build folder, in an environment emptied but for PATH
+     - 8 of 9: the top's flow gate fails on -4.2 ps of setup at the hclk reset hand-over's register in the top built again
+     -
+     -
+     -
+     -
+     -
+   * - c16
+     - cab7743
+     - both
+     - as c15
+     - every step passes (9 of 9), 863 s
+     -
+     -
+     -
+     -
+     -
+   * - s16
+     - 0ff4f0a
+     - fcu_port
+     - whole sign-off in run rc9, recorded
+     - +18.7 (setup func SS, sign-off), hold +9.8 (shift FF); SIGNOFF PASS
+     -
+     -
+     -
+     -
+     -
+   * - rc9
+     - 0ff4f0a, then d5b1df5 for the top
+     - both
+     - make signoff in a clean clone with an empty build folder; stopped after s16 when the rebuilt top's hand-over lag read 60.2 ps at SS, the clone moved to d5b1df5, then make signoff-top, own-checks and xcheck
+     - see s16, s17 and k02
+     -
+     -
+     -
+     -
+     -
+   * - s17
+     - d5b1df5
+     - fcu_top
+     - whole sign-off in run rc9, recorded, with the partition views from s16's parasitics
+     - +15.6 (setup func SS, sign-off), hold +4.3 (shift FF); SIGNOFF OPEN on the two tool: rows
+     -
+     -
+     -
+     -
+     -
+   * - k02
+     - d5b1df5 on rc9's databases
+     - both
+     - own checks (make own-checks)
+     - partition clock checks pass at every corner (cclk tree 298.8 ps); flat fails func setup at SS (-28.7 on 381 endpoints) and the crossing-register lag (41.7 at SS, -2.5 at FF); hold buffers 5.83% / 2.23%; scan whole in all 8 and 34 chains; xcheck passes
+     -
+     -
+     -
+     -
+     -
+   * - c17
+     - d5b1df5
+     - both
+     - as c15
+     - every step passes (9 of 9), 905 s
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -711,7 +841,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``rc7_release_candidate.rst`` (rc6, rc7),
 ``sv01_signoff_views.rst`` (t03, sv01, vw01, fs01),
 ``rc8_release_candidate.rst`` (rc8, k01, c11, c12),
-``cp01_partition_clock_probe.rst`` (cp01, p02).
+``cp01_partition_clock_probe.rst`` (cp01, p02),
+``cp02_partition_clock_eco.rst`` (cp02, e04 to e07, t04, rc9, s16, s17, k02, c15 to c17).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
