@@ -237,3 +237,157 @@ The boundary model of rc9 (``make boundary-model RUN=rc9``): every
 functional class within 4.8 ps of flat timing at SS and FF (PHY inputs'
 setup -4.8 / -4.2 ps), as rc8; the scan classes differ by 7 to 280 ps as
 explained in run s07's record.
+
+The functional rows of that table (``build/reports/boundary_model.rst``,
+written by ``make boundary-model RUN=rc9``; the scan rows are left out here):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Class
+     - Check
+     - Flat
+     - Top
+     - Difference
+   * - SS
+     - func
+     - PHY inputs
+     - setup
+     - +326.2
+     - +321.4
+     - -4.8
+   * - SS
+     - func
+     - PHY inputs
+     - hold
+     - +191.2
+     - +191.1
+     - -0.0
+   * - SS
+     - func
+     - ACK and NAK outputs
+     - setup
+     - +105.0
+     - +104.6
+     - -0.5
+   * - SS
+     - func
+     - ACK and NAK outputs
+     - hold
+     - +352.3
+     - +350.9
+     - -1.4
+   * - SS
+     - func
+     - pattern load in
+     - setup
+     - +183.4
+     - +183.4
+     - +0.0
+   * - SS
+     - func
+     - pattern load in
+     - hold
+     - +151.2
+     - +151.2
+     - +0.0
+   * - SS
+     - func
+     - records and events out
+     - setup
+     - +122.8
+     - +122.0
+     - -0.7
+   * - SS
+     - func
+     - records and events out
+     - hold
+     - +93.6
+     - +93.7
+     - +0.1
+   * - SS
+     - func
+     - site control in
+     - setup
+     - +202.2
+     - +199.8
+     - -2.3
+   * - SS
+     - func
+     - site control in
+     - hold
+     - +213.7
+     - +215.1
+     - +1.5
+   * - FF
+     - func
+     - PHY inputs
+     - setup
+     - +468.4
+     - +464.3
+     - -4.2
+   * - FF
+     - func
+     - PHY inputs
+     - hold
+     - +264.8
+     - +264.9
+     - +0.1
+   * - FF
+     - func
+     - ACK and NAK outputs
+     - setup
+     - +296.5
+     - +296.3
+     - -0.2
+   * - FF
+     - func
+     - ACK and NAK outputs
+     - hold
+     - +214.9
+     - +214.1
+     - -0.8
+   * - FF
+     - func
+     - pattern load in
+     - setup
+     - +662.6
+     - +662.6
+     - -0.0
+   * - FF
+     - func
+     - pattern load in
+     - hold
+     - +21.7
+     - +21.8
+     - +0.1
+   * - FF
+     - func
+     - records and events out
+     - setup
+     - +643.5
+     - +642.4
+     - -1.1
+   * - FF
+     - func
+     - records and events out
+     - hold
+     - +57.9
+     - +58.0
+     - +0.1
+   * - FF
+     - func
+     - site control in
+     - setup
+     - +763.6
+     - +763.5
+     - -0.1
+   * - FF
+     - func
+     - site control in
+     - hold
+     - +51.1
+     - +52.1
+     - +1.1
