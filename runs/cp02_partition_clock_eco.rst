@@ -119,7 +119,7 @@ the partition abuts, first on ``scan_in[5]`` on M5) in the ECO; the
 partition's route had not. The sign-off DRC runs of rc9 judge it.
 
 Run t04: the ``tool:`` rows again
---------------------------------
+---------------------------------
 
 ``signoff run signoff/fcu_top.toml --only parasitics,electrical`` on rc8's
 top with sign-off 1.6d, 336 s, as asked again after the change to the
