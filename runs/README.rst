@@ -819,6 +819,26 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - pl01
+     - d5b1df5 on rc9's top
+     - fcu_top
+     - probe: threshold flavours and sizes on u_port2's cclk and hclk trunk paths in a timing session with s17's parasitics
+     - cclk_trunk_leaf2 RVT: u_port2's pin lag 147.9 / 102.4 / 79.2 ps (153.7 / 106.7 / 81.0 as built); not built or signed off
+     -
+     -
+     -
+     -
+     -
+   * - c18
+     - 792c22b
+     - both
+     - as c15
+     - every step passes (9 of 9), 771 s
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -842,7 +862,7 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``sv01_signoff_views.rst`` (t03, sv01, vw01, fs01),
 ``rc8_release_candidate.rst`` (rc8, k01, c11, c12),
 ``cp01_partition_clock_probe.rst`` (cp01, p02),
-``cp02_partition_clock_eco.rst`` (cp02, e04 to e07, t04, rc9, s16, s17, k02, c15 to c17).
+``cp02_partition_clock_eco.rst`` (cp02, e04 to e07, t04, rc9, s16, s17, k02, pl01, c15 to c18).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
