@@ -59,7 +59,20 @@ set ::eco_tap_pads {
 # SLVT gave +12.4 ps with the same extraction, with hold on the path at
 # +105.6 ps, and no wire moves. With the pads above, setup into the register
 # reads +42.5 ps at SS with sign-off's parasitics and the swap.
+#
+# The pin lag of u_port2. In rc9's top, built again against the partition's
+# new views, hclk lagged cclk at u_port2's pins by 153.7 ps at SS, 106.7 at
+# TT and 81.0 at FF (128 to 150, 89 to 113 and 70 to 89), and flat at its
+# crossing registers by 23.4 to 41.7 ps at SS (0 to 40). Every cell on its
+# hclk path is already SLVT or the BUFx4f above, so its cclk trunk leaf
+# cclk_trunk_leaf2, an SLVT INVx13, becomes RVT and clocks the partition
+# later: 147.9, 102.4 and 79.2 ps at the pins and 17.6 to 35.9 ps at SS at
+# the crossing registers, timed in a session of rc9's top with sign-off's
+# parasitics (probe pl01). The least lag at FF there falls from +1.1 to
+# -0.7 ps; a threshold step moves it about a third as far as at SS, so no
+# flavour meets both the pin window at SS and the crossing window at FF.
 set ::eco_cells {
   cclk_tap3_pad_26200 SL
   rebuffer6295 SL
+  cclk_trunk_leaf2 R
 }
