@@ -75,3 +75,22 @@ set ::eco_cells {
   clkbuf_leaf_37_cclk L
   clkbuf_leaf_41_cclk R
 }
+
+# The pattern memories' write data copies. Flat at SS, in a session of run
+# rc9's netlists with the parasitics of its sign-off runs (s16, s17), 376 of
+# the 381 failing setup endpoints were the copies' half-cycle paths into the
+# memories' wd_in (worst -24.0 ps, median -2.9 ps): the cells above lift the
+# memories' clock and lower the copies' and the flat design credits back only
+# part of the shared trunk's early-late spread on a path from one edge to the
+# other (probe dc01). Each copy is an RVT SDFHx1 that takes 151 ps from
+# clock to output at SS into its 10 fF. All 512 copies become SLVT, which
+# keeps their outline and pins, so no wire moves, and leaves their clock
+# pins as they were. In the same session every copy's path then passes at
+# SS, and the hclk lag at the copies stays in the window (partition alone:
+# most lag 37.9 / 34.5 / 36.4 ps at SS / TT / FF). Their two clock gates in
+# SLVT would gain more, but lift the copies' lag to 46.5 ps at SS.
+foreach row {0 1} {
+  for {set bit 0} {$bit < 256} {incr bit} {
+    lappend ::eco_cells "u_pattern.u_writer.g_row\[$row\].data_copy\[$bit\]\$_DFF_P_" SL
+  }
+}
