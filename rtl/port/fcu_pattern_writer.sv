@@ -135,13 +135,26 @@ module fcu_pattern_writer (
   // at hclk edges, which are cclk rising edges, so each copy's clock edge
   // must find the value that stood at the cclk falling edge before it. The
   // check starts with the first reset, before which nothing is defined.
+  // rst_fall comes through three registers without a reset of their own (the
+  // synchronizer's last two stages and the falling-edge copy), so at its
+  // first falling edges after power-up it shows whatever they held. The check
+  // is armed at the fourth falling edge in a row with rst_fall high, when
+  // those values have passed.
   logic [255:0] part_data_at_fall;
   logic         check_armed = 1'b0;
+  logic [1:0]   reset_falls = 2'd0;
 
   always @(negedge cclk) begin
     part_data_at_fall <= part_data;
     if (rst_fall === 1'b1) begin
-      check_armed <= 1'b1;
+      if (reset_falls != 2'd3) begin
+        reset_falls <= reset_falls + 2'd1;
+      end
+      if (reset_falls == 2'd3) begin
+        check_armed <= 1'b1;
+      end
+    end else if (!check_armed) begin
+      reset_falls <= 2'd0;
     end
   end
 
