@@ -26,8 +26,11 @@ the partition views written from sign-off's parasitics. Its own checks, run
 again at ``d1de468`` as k01, repeat rc7's figures. Run rc9 (commits
 ``0ff4f0a`` and ``d5b1df5``, sign-off runs s16 and s17, own checks k02)
 added an ECO stage on the routed partition that retimes its clock tree, and
-rebuilt the top against the partition's new views; the clock, lag and
-timing figures below are rc9's. The power grid's sum comes from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
+rebuilt the top against the partition's new views. Run rc10 (commit
+``df5a32d``, sign-off runs s21 and s22, own checks k03) made the partition's
+write data copies SLVT and built the top again against the views that
+followed, with its ECO table timed again; the clock, lag and timing
+figures below are rc10's. The power grid's sum comes from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
 interface", and the floorplan and budgets behind these notes are derived in
 "Sirente-FCU plan" and "Timing constraints".
 
@@ -208,9 +211,10 @@ below. The crossing registers between the two clocks then see ``hclk`` 0 to
 40 ps after ``cclk``. The lag comes from the top's divider, its test
 multiplexer and a trim of lightly loaded gates beside them, so that it scales
 from corner to corner as the partition's tree difference does. The measured
-figures are from a timing session of rc9's routed top after its ECO stage,
-with sign-off's parasitics (s17) and the partition views of s16, from the
-late arrivals of both clocks.
+figures are from a timing session of rc10's routed top after its ECO stage,
+with the parasitics of its sign-off run s20 and the partition views of s19,
+from the late arrivals of both clocks; probe pl02 read the same figures from
+an extraction of its own.
 
 .. list-table::
    :header-rows: 1
@@ -225,36 +229,34 @@ late arrivals of both clocks.
    * - SS
      - 128 to 150
      - 139
-     - 146.5
-     - 138.5
-     - 153.7
-     - 149.0
+     - 144.8
+     - 141.7
+     - 149.3
+     - 146.2
    * - TT
      - 89 to 113
      - 101
-     - 102.6
-     - 101.8
-     - 106.7
-     - 102.7
+     - 102.0
+     - 105.7
+     - 104.8
+     - 102.1
    * - FF
      - 70 to 89
      - 79
-     - 78.7
-     - 82.1
-     - 81.0
-     - 76.6
+     - 80.0
+     - 84.6
+     - 82.2
+     - 79.1
 
-Every figure is inside its window but ``u_port2``'s at SS, 153.7 ps, which
-is open: the top built again against the partition's new views (rc9) moved
-the pin lags by up to 5.8 ps, and the top's ECO entries for the pin lags were
-timed on rc5's layout (runs e02 and e03). A change before routing moves the
-routed trunks by up to 12 ps at a pin (run l01), so the last trim is the ECO
-stage on the routed top. At the crossing registers the lag is +12.7 to 41.7
-ps at SS, +5.8 to 32.0 ps at TT and -2.5 to 35.1 ps at FF, flat (k02), which
-is open: the high end is ``u_port2``'s own reset hand-over, the low end
-``u_port3``'s phase sample. Inside the partition alone, at the pin lag its
-constraints assume, the lag is 19.5 to 37.9 / 12.2 to 34.8 / 7.1 to 36.7 ps
-at SS / TT / FF (k02), inside its window since the partition's ECO stage;
+Every figure is inside its window. The top built again against the
+partition's new views (rc10) moved the pin lags by up to 8 ps, and the
+top's ECO table was timed again on it (probe pl02). A change before routing
+moves the routed trunks by up to 12 ps at a pin (run l01), so the last trim
+is the ECO stage on the routed top. At the crossing registers the lag is
++9.1 to 31.8 ps at SS, +1.9 to 30.1 ps at TT and -1.2 to 33.7 ps at FF,
+flat (k03), which is open at FF: the low end is ``u_port3``'s phase sample.
+Inside the partition alone, at the pin lag its constraints assume, the lag
+is 19.1 to 37.9 / 11.9 to 34.5 / 6.8 to 36.4 ps at SS / TT / FF (k03);
 flat timing reads the same pairs 7.6 to 16.4 ps lower (probe cp02). The partitions' constraints carry, beyond
 the lag, the early-late spread of the two trunks at their pins, for hold and
 for setup from ``hclk`` to ``cclk`` ("Timing constraints", section
@@ -461,8 +463,8 @@ run, so it reads an abstract written from the flow's extraction, which has
 5.6% more wire capacitance (run sv01).
 
 Against flat timing with both netlists and their sign-off parasitics, the
-model agrees within 5 ps on every functional class at SS and FF (runs rc8
-and rc9, whose records hold the table: the PHY inputs' setup reads 4.8 ps pessimistic
+model agrees within 5 ps on every functional class at SS and FF (runs rc8,
+rc9 and rc10, whose records hold the table: the PHY inputs' setup reads 4.8 ps pessimistic
 at the top at SS and 4.2 ps at FF, every other functional class within 2.1
 ps). Its setup tables read up to 2.7 ps under the
 partition alone at high input slew on the PHY pins with the longest boundary
@@ -537,20 +539,16 @@ Open items
      - s09, s15
      - open; the sign-off command cannot judge pins that lie on a hardened
        block's pins, and the project's abutment check holds each to one pin
-   * - flat setup at SS, ``cclk`` half-cycle paths into the record transfer
-       and the pattern memories
-     - -28.7 ps, 381 endpoints
-     - rc9
-     - open; +12.3 ps in the partition alone (attempts rc4, h01, h02)
+   * - flat setup at SS, the ``cclk`` half-cycle path into the record
+       transfer gate's enable
+     - -24.5 ps, 4 endpoints
+     - rc10
+     - open; +16.1 ps in the partition alone (attempts rc4, h01, h02, dc01)
    * - ``hclk`` lag at the crossing registers
-     - +12.7 to 41.7 ps at SS, -2.5 to 35.1 ps at FF (0 to 40)
-     - rc9
-     - open; inside its window in the partition alone (k02)
-   * - ``hclk`` lag at ``u_port2``'s pin, SS
-     - 153.7 ps (128 to 150)
-     - rc9
-     - open; the other pins and corners are inside their windows
+     - +9.1 to 31.8 ps at SS, -1.2 to 33.7 ps at FF (0 to 40)
+     - rc10
+     - open at FF; inside its window in the partition alone (k03)
    * - sign-off of both levels
      - partition SIGNOFF PASS, top SIGNOFF OPEN
-     - s08, s09; s12, s13; s14, s15; s16, s17
+     - s08, s09; s12, s13; s14, s15; s16, s17; s21, s22
      - not signed off

@@ -839,6 +839,136 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - s18
+     - e7cca9e
+     - fcu_top
+     - whole sign-off in a copy of rc9's build folder (only the top's ECO stage and finish redone), recorded
+     - +15.6 (setup func SS, sign-off), hold +4.3 (shift FF); SIGNOFF OPEN on the two tool: rows
+     -
+     -
+     -
+     -
+     -
+   * - dc01
+     - d5b1df5 on rc9's netlists
+     - both
+     - probe: flat timing sessions with s16's and s17's parasitics, cells swapped in the session
+     - the 381 failing endpoints at SS are 376 write data copies into the pattern memories (worst -24.0), 4 transfer gate enables (-28.7) and 1 copies' gate enable (-0.1); the copies in SLVT close their 376 and keep the partition's lag inside its window; the clock gates in SLVT break it (47.4 ps)
+     -
+     -
+     -
+     -
+     -
+   * - rc10
+     - 1a98142, f0c3ca1, then df5a32d
+     - both
+     - a clone with a copy of rc9's build folder: the partition's ECO stage and finish redone, the top redone from its floorplan against the new views; sign-off runs s19 to s22, own checks k03
+     - see s19 to s22 and k03
+     -
+     -
+     -
+     -
+     -
+   * - s19
+     - 1a98142
+     - fcu_port
+     - whole sign-off in run rc10, recorded
+     - +19.0 (setup func SS, sign-off), hold +7.0 (shift FF); SIGNOFF PASS
+     -
+     -
+     -
+     -
+     -
+   * - pl02
+     - f0c3ca1 on rc10's top
+     - fcu_top
+     - probe: every flavour of each partition's cclk trunk leaf against eight hclk pad cells (six hclk leaf cells at u_port1), flat, with sign-off's extraction of the rebuilt top (signoff run --only parasitics)
+     - every pin lag inside its window (144.8 to 149.3 ps at SS); crossing lag 9.5 to 31.8 / 2.2 to 30.2 / -1.1 to 33.7 ps at SS / TT / FF
+     -
+     -
+     -
+     -
+     -
+   * - s20
+     - f0c3ca1
+     - fcu_top
+     - whole sign-off in run rc10, recorded
+     - +20.3 (setup func SS, sign-off), hold +3.5 (shift FF); SIGNOFF FAIL: gatesim (the copies' multicycle assertion fired in 11 of 22 runs, all with the second random power-up state, at 2.0 ns, before the reset had passed) and levels (the RTL file changed while the run ran)
+     -
+     -
+     -
+     -
+     -
+   * - k03
+     - f0c3ca1 on rc10's databases
+     - both
+     - own checks (make own-checks)
+     - partition clock checks pass (cclk tree 299.4 ps); flat fails only func setup at SS (-24.5 on 4 endpoints) and the crossing lag at FF (-1.2); hold buffers 5.83% / 1.80%; scan whole in all 8 and 34 chains
+     -
+     -
+     -
+     -
+     -
+   * - gs01
+     - df5a32d on rc10's top
+     - fcu_top
+     - sign-off's gatesim alone (signoff run --only gatesim), in a folder of its own
+     - 22 of 22 runs pass, with the assertion armed at the fourth falling edge
+     -
+     -
+     -
+     -
+     -
+   * - m05
+     - df5a32d, with the copies' gate on capture
+     - fcu_port
+     - sign-off's bench alone on a broken copy
+     - 0 of 11 runs pass, each stopped by data_copy_multicycle in u_port0
+     -
+     -
+     -
+     -
+     -
+   * - s21
+     - df5a32d
+     - fcu_port
+     - whole sign-off in run rc10, recorded
+     - +19.0 (setup func SS, sign-off), hold +7.0 (shift FF); SIGNOFF PASS
+     -
+     -
+     -
+     -
+     -
+   * - s22
+     - df5a32d
+     - fcu_top
+     - whole sign-off in run rc10, recorded, with the partition views from s21's parasitics
+     - +20.3 (setup func SS, sign-off), hold +3.5 (shift FF); SIGNOFF OPEN on the two tool: rows; gatesim 22 of 22
+     -
+     -
+     -
+     -
+     -
+   * - c19
+     - df5a32d
+     - both
+     - landing checks in a clean clone with an empty build folder, in an environment emptied but for PATH
+     - every step passes (9 of 9), 941 s; the DEF, netlists and routed top database equal rc10's byte for byte
+     -
+     -
+     -
+     -
+     -
+   * - lk01
+     - the landed checkout
+     - both
+     - sign-off's lock check alone, each level into a folder of its own
+     - pass at both levels
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -862,7 +992,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``sv01_signoff_views.rst`` (t03, sv01, vw01, fs01),
 ``rc8_release_candidate.rst`` (rc8, k01, c11, c12),
 ``cp01_partition_clock_probe.rst`` (cp01, p02),
-``cp02_partition_clock_eco.rst`` (cp02, e04 to e07, t04, rc9, s16, s17, k02, pl01, c15 to c18).
+``cp02_partition_clock_eco.rst`` (cp02, e04 to e07, t04, rc9, s16, s17, k02, pl01, c15 to c18),
+``rc10_copies_and_leaves.rst`` (s18, dc01, rc10, s19 to s22, pl02, k03, gs01, m05, c19, lk01).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were

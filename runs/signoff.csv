@@ -6,28 +6,28 @@ fcu_port,core_area_um2,37048.8
 fcu_port,die_area_um2,37886.8
 fcu_port,excepted_endpoints,28654
 fcu_port,exceptions,19
-fcu_port,hold_slack_ns,0.009779
+fcu_port,hold_slack_ns,0.006988
 fcu_port,max_delays_ns,3.666
 fcu_port,multicycles,3
 fcu_port,period_ns,0.66665
-fcu_port,power_mw,189.968
-fcu_port,setup_slack_ns,0.018667
+fcu_port,power_mw,189.983
+fcu_port,setup_slack_ns,0.019031
 fcu_port,synth_cells,30501
 fcu_port,timed_endpoints,27568
-fcu_port,wire_length_um,656994
+fcu_port,wire_length_um,656996
 fcu_top,bench_cclk_per_flit,1.99
 fcu_top,bench_lanes,16
 fcu_top,cclk_per_flit_x16,1.99
-fcu_top,cell_area_um2,2817.41
+fcu_top,cell_area_um2,2764.34
 fcu_top,core_area_um2,244123
 fcu_top,die_area_um2,244123
 fcu_top,excepted_endpoints,16841
 fcu_top,exceptions,19
-fcu_top,hold_slack_ns,0.004333
+fcu_top,hold_slack_ns,0.003477
 fcu_top,max_delays_ns,3.333
 fcu_top,period_ns,0.66665
-fcu_top,power_mw,775.474
-fcu_top,setup_slack_ns,0.015557
+fcu_top,power_mw,775.357
+fcu_top,setup_slack_ns,0.020281
 fcu_top,synth_cells,8445
 fcu_top,timed_endpoints,16644
-fcu_top,wire_length_um,675932
+fcu_top,wire_length_um,666060
