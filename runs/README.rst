@@ -969,6 +969,16 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - c20
+     - 01fb05b
+     - both
+     - as c19
+     - every step passes (9 of 9), 781 s
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -993,7 +1003,7 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``rc8_release_candidate.rst`` (rc8, k01, c11, c12),
 ``cp01_partition_clock_probe.rst`` (cp01, p02),
 ``cp02_partition_clock_eco.rst`` (cp02, e04 to e07, t04, rc9, s16, s17, k02, pl01, c15 to c18),
-``rc10_copies_and_leaves.rst`` (s18, dc01, rc10, s19 to s22, pl02, k03, gs01, m05, c19, lk01).
+``rc10_copies_and_leaves.rst`` (s18, dc01, rc10, s19 to s22, pl02, k03, gs01, m05, c19, c20, lk01).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were

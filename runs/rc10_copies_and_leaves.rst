@@ -359,3 +359,6 @@ sign-off runs read, so the signed-off layouts rebuild from the committed
 files. Its GDS files have the same sizes as rc10's and differ in 1,800
 (partition) and 2,064 (top) bytes, beginning with the library header's date
 fields; they were not compared further.
+
+c20 repeated the landing checks at ``01fb05b``, which adds this record and
+the documents to ``df5a32d``: every step passes (9 of 9) in 781 s.
