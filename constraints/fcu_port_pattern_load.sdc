@@ -2,12 +2,13 @@
 #
 # part_data is launched at an hclk edge, which is a cclk rising edge, and the
 # write data copies take it at the cclk falling edge one and a half cclk
-# cycles later: their clock gate opens with load_data, which follows the
-# capture by one cclk cycle, so it is shut at the falling edge half a cycle
-# after the launch. The pattern writer's assertion data_copy_multicycle
-# holds this in every bench run. The setup check therefore moves from the
-# first falling edge to the second, and the hold check stays at the falling
-# edge before the launch, where it is without the exception.
+# cycles later: their clock gate opens with load_data, which the falling
+# edge takes half a cycle after the capture, so it is shut at the falling
+# edge half a cycle after the launch. The pattern writer's assertion
+# data_copy_multicycle holds this in every bench run. The setup check
+# therefore moves from the first falling edge to the second, and the hold
+# check stays at the falling edge before the launch, where it is without the
+# exception.
 #
 # pattern_writer_scopes names the partitions' instance paths when the flat
 # design is timed; alone the partition is its own scope.

@@ -358,7 +358,8 @@ only keep the wires buffered, since the shortest reset lasts 16 ns.
 ``cclk`` and ``hclk`` are never excepted, with one multicycle between them.
 The pattern writer launches ``part_data`` at an ``hclk`` edge, and its
 falling-edge write data copies take it one and a half ``cclk`` cycles later,
-because their clock gate opens with ``load_data``, a cycle after the capture.
+because their clock gate opens with ``load_data``, which the falling edge
+takes half a cycle after the capture.
 Their setup check moves from the first falling edge to the second, and their
 hold check stays at the falling edge before the launch, where it is without
 the exception. The assertion ``data_copy_multicycle`` in the pattern writer

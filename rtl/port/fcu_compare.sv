@@ -4,7 +4,8 @@
 // pattern row, which the macros hold from the flit's first beat to its last.
 // Byte i fails when it differs and mask bit i/2 is clear. The fail map is
 // filled one beat segment at a time and is complete in the cycle after the
-// last beat, when map_done is high.
+// last beat, when map_done is high. map_done_next is map_done's next state,
+// for registers that must act half a cycle ahead of it.
 module fcu_compare #(
   parameter int LANES = 16
 ) (
@@ -23,6 +24,7 @@ module fcu_compare #(
   output logic [235:0]                fail_map,
   output logic                        map_failed,
   output logic                        map_done,
+  output logic                        map_done_next,
   output logic [9:0]                  map_seq,
   output logic [5:0]                  map_row
 );
@@ -115,16 +117,18 @@ module fcu_compare #(
   end
 
   // Flit complete
+  assign map_done_next = compare_valid && compare_beat == LAST_BEAT;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       map_done <= 1'b0;
     end else begin
-      map_done <= compare_valid && compare_beat == LAST_BEAT;
+      map_done <= map_done_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (compare_valid && compare_beat == LAST_BEAT) begin
+    if (map_done_next) begin
       map_seq <= compare_seq;
       map_row <= compare_row;
     end

@@ -86,8 +86,14 @@ module fcu_pattern_writer (
   assign capture = starts_hclk && part_valid;
 
   always_ff @(posedge cclk) begin
-    load_data <= capture;
     pending <= capture && read_start;
+  end
+
+  // Copies' gate enable, taken at the falling edge half a cycle after the
+  // capture. The gate opens at the next falling edge, so its enable has a
+  // whole cycle and the half-cycle path ends at this register.
+  always_ff @(negedge cclk) begin
+    load_data <= capture;
   end
 
   always_ff @(posedge cclk) begin
@@ -130,7 +136,7 @@ module fcu_pattern_writer (
   // The copies take part_data at the cclk falling edge in the second cclk
   // cycle after its hclk edge, one and a half cclk cycles after it was
   // launched, never at the falling edge in the first: their clock gate opens
-  // with load_data, which follows the capture by one cclk cycle. The
+  // with load_data, which follows the capture by half a cclk cycle. The
   // constraints time the path with that multicycle. part_data changes only
   // at hclk edges, which are cclk rising edges, so each copy's clock edge
   // must find the value that stood at the cclk falling edge before it. The

@@ -249,6 +249,7 @@ module fcu_port #(
   logic [235:0] fail_map;
   logic         map_failed;
   logic         map_done;
+  logic         map_done_next;
   logic [9:0]   map_seq;
   logic [5:0]   map_row;
 
@@ -267,6 +268,7 @@ module fcu_port #(
     .fail_map         (fail_map),
     .map_failed       (map_failed),
     .map_done         (map_done),
+    .map_done_next    (map_done_next),
     .map_seq          (map_seq),
     .map_row          (map_row)
   );
@@ -281,6 +283,7 @@ module fcu_port #(
     .fail_map  (fail_map),
     .map_failed (map_failed),
     .map_done  (map_done),
+    .map_done_next (map_done_next),
     .map_seq   (map_seq),
     .map_row   (map_row),
     .enable    (enable),

@@ -15,6 +15,7 @@ module fcu_record_builder (
   input  logic [235:0]  fail_map,
   input  logic          map_failed,
   input  logic          map_done,
+  input  logic          map_done_next,
   input  logic [9:0]    map_seq,
   input  logic [5:0]    map_row,
 
@@ -34,6 +35,7 @@ module fcu_record_builder (
   logic         transfer_failing;
   logic [255:0] transfer_data;
   logic         cclk_inverted;
+  logic         transfer_enable;
   logic         transfer_clock;
 
   // Second cycle of the transfer window
@@ -58,11 +60,20 @@ module fcu_record_builder (
     end
   end
 
+  // Transfer gate enable on the transfer registers' own edge. It takes
+  // map_done's next state half a cycle before map_done rises, so the gate's
+  // enable has a whole cycle and the half-cycle path ends at this register.
+  // It is not reset: in reset map_done_next is low from the first edge, and
+  // a load of transfer_data alone is never counted or pushed.
+  always_ff @(negedge cclk) begin
+    transfer_enable <= map_done_next;
+  end
+
   assign cclk_inverted = !cclk;
 
   fcu_clock_gate u_transfer_gate (
     .clk         (cclk_inverted),
-    .enable      (map_done),
+    .enable      (transfer_enable),
     .test_enable (scan_en),
     .gclk        (transfer_clock)
   );
