@@ -83,7 +83,7 @@ stage. Each run has a record beside this page where it needed one.
      - f9289e5
      - fcu_top
      - sign-off's mutant check on the bench, 8.4 minutes at eight threads
-     - passes, eight survivors listed in the README
+     - passes, eight survivors listed in Sirente-FCU verification
      -
      -
      -
@@ -153,7 +153,7 @@ stage. Each run has a record beside this page where it needed one.
      - 7a4eb58
      - fcu_port
      - sign-off's function checks with coverage and mutants, the mutants 13 minutes at four threads
-     - passes, 26 of 30 and 16 of 20 caught, eight survivors listed in the README
+     - passes, 26 of 30 and 16 of 20 caught, eight survivors listed in Sirente-FCU verification
      -
      -
      -
@@ -163,7 +163,7 @@ stage. Each run has a record beside this page where it needed one.
      - 7a4eb58
      - fcu_top
      - sign-off's function checks with coverage and mutants, the mutants 15 minutes at four threads
-     - passes, 27 of 30 and 18 of 20 caught, five survivors listed in the README
+     - passes, 27 of 30 and 18 of 20 caught, five survivors listed in Sirente-FCU verification
      -
      -
      -

@@ -54,7 +54,7 @@ Timed with the flow's own extraction, against rc5's layout timed the same way:
 
 ``u_port1`` and ``u_port3``, whose pads did not change, moved by +11.7 and
 +7.4 ps: the trunks were routed anew. Two findings follow, and both are in
-the README's weaknesses:
+the known weaknesses (Sirente-FCU verification):
 
 - Any change before routing moves the routed trunks by up to 12 ps at a pin,
   so a table in the tree stage cannot hold a 22 ps window.

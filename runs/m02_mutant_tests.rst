@@ -87,7 +87,8 @@ by registers, and the open-flit condition and the waiting NAK's number by
 acknak.
 
 The survivors left at both levels, and why none of them can show at the
-ports, are listed in the README under "Mutant survivors".
+ports, are listed in the verification document (Sirente-FCU verification,
+Mutant survivors).
 
 When the mutant checks ran, the machine was shared with other jobs. The bench
 check then reported the runs at 41 to 56 s in all, and printed a note that

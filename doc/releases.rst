@@ -1,0 +1,321 @@
+Sirente-FCU release notes
+=========================
+
+A release is one commit of the design with the figures of one release
+candidate run: a whole sign-off run of each level, the project's own checks
+on the same layouts and parasitics, and the four-state reset check. No
+release is signed off yet. ``signoff run ... --release`` was not run for
+any of them, because items stand open in ``signoff/pending``, and each
+release below lists them with the figure and run that left them open.
+
+Every release contains the RTL, the testbench, the constraints of both
+modes, the flow that rebuilds both levels from these files, and the scripts
+that build the hand-off views (``make handoff``: GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF per corner and the SDC of each mode and corner, under
+``build/handoff/``), with the hold report and the integration notes of its
+run.
+
+Release 1.5
+-----------
+
+Release 1.5 is in preparation. It will be the design at commit (to be
+filled from the release run), with its figures from run (to be filled from
+the release run). Against release 1.4 it changes the RTL once (commit
+``db4bc5e``, see "RTL freeze" below):
+
+- The record transfer gate's enable now comes from a falling-edge register,
+  ``u_record.transfer_enable``, loaded from ``map_done_next``, the
+  compare's next state of ``map_done``.
+- The write data copies' gate enable ``load_data`` in the pattern writer is
+  now a falling-edge register, loaded from ``capture``.
+
+No half-cycle path now ends at a clock-gate enable, so each gate's enable
+has a whole ``cclk`` cycle. The registers behind both gates load at the same
+edges as before, and the multicycle from ``part_data`` into the copies and
+its assertion ``data_copy_multicycle`` stay as they were. The change was
+called for by the row ``fcu_top_flat_timing`` of run rc10 (own checks k03:
+flat func setup at SS -24.5 ps on 4 endpoints, ``u_compare.map_done`` into
+the record transfer gate's enable).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (rc10)
+     - Release 1.5
+   * - partition verdict, setup, hold
+     - SIGNOFF PASS, +19.0 ps, +7.0 ps (s21)
+     - (to be filled from the release run)
+   * - top verdict, setup, hold
+     - SIGNOFF OPEN, +20.3 ps, +3.5 ps (s22)
+     - (to be filled from the release run)
+   * - flat func setup at SS
+     - -24.5 ps on 4 endpoints (k03)
+     - (to be filled from the release run)
+   * - ``hclk`` lag at the crossing registers, flat, SS / TT / FF
+     - +9.1 to 31.8 / +1.9 to 30.1 / -1.2 to 33.7 ps (k03)
+     - (to be filled from the release run)
+   * - ``hclk`` lag at the partition pins at SS
+     - 144.8 / 141.7 / 149.3 / 146.2 ps (k03)
+     - (to be filled from the release run)
+   * - bench, gate-level simulation, mutants
+     - pass, 22 of 22, 26 of 30 and 27 of 30 (s21, s22)
+     - (to be filled from the release run)
+   * - four-state reset check, landing checks
+     - pass (rc10), 9 of 9 (c19)
+     - (to be filled from the release run)
+
+Open items: (to be filled from the release run).
+
+Release 1.4
+-----------
+
+Release 1.4 is the design at commit ``df5a32d``, with its figures from run
+rc10: the partition's whole sign-off run s21 (SIGNOFF PASS) and the top's
+s22 (SIGNOFF OPEN) at ``df5a32d``, and the own checks (run k03) at
+``f0c3ca1`` on the same layouts. rc10 ran in a clone whose build folder was
+a copy of rc9's, so each stage was redone only where its inputs changed. The
+landing run c19 rebuilt both levels from an empty folder at the same commit,
+and its DEFs, netlists and routed top database are rc10's byte for byte.
+
+Changes against release 1.3:
+
+- The partition's 512 write data copies are SLVT, by its ECO stage. Flat
+  setup at SS now misses on 4 endpoints (-24.5 ps) instead of 381
+  (-28.7 ps), all at the record transfer gate's enable (probe dc01).
+- The top was rebuilt against the new partition views, and its ECO table
+  was timed again (probe pl02). Every partition pin's ``hclk`` lag is
+  inside its window at SS, TT and FF (``u_port2`` read 153.7 ps at SS
+  before). The crossing-register lag passes at SS and TT and misses only at
+  FF, by 1.2 ps (41.7 ps at SS and -2.5 ps at FF before).
+- The copies' multicycle assertion is armed only once the core reset has
+  passed the registers before it (commit ``df5a32d``), after it fired on
+  random power-up values in the gate-level simulation of sign-off run s20.
+
+Open items:
+
+- The top's ``parasitics`` and ``port_buffers`` checks, on the 4,176 nets
+  and 4,196 pins where the top's pins lie on the partitions' pins by
+  abutment (``tool:`` rows, tried again with sign-off 1.6d in runs s18, s20
+  and s22).
+- Flat setup at SS at the record transfer gate's enable, -24.5 ps on 4
+  endpoints (rc10, attempts rc4, h01, h02 and dc01).
+- The ``hclk`` lag at the crossing registers at FF, flat, -1.2 ps at
+  ``u_port3``'s phase sample (rc10), after leaf buffers (r06), leaf pad
+  cells (l01), the top's ECO stage (e01 to e03, pl02) and the partition's
+  ECO stage (cp02, e04 to e07).
+
+Release 1.3
+-----------
+
+Release 1.3 is the design at commit ``d5b1df5``, with its figures from run
+rc9: the partition's whole sign-off run s16 (SIGNOFF PASS) from ``make
+signoff`` of ``0ff4f0a`` in a clean clone with an empty build folder, and
+the top's s17 (SIGNOFF OPEN) and the own checks (run k02) in the same folder
+after the clone moved to ``d5b1df5``, which changes only the top's ECO
+table.
+
+Changes against release 1.2:
+
+- An ECO stage on the routed partition (``flow/fcu_port/eco_table.tcl``)
+  swaps 24 clock cells, 21 to another threshold flavour and three to a
+  larger buffer, and moves no other wire. The partition's own clock checks
+  now pass at every corner: ``cclk`` tree 298.8 ps at SS (300, against
+  315.8 ps in release 1.2) and ``hclk`` lag 19.5 to 37.9 ps at SS (48.6 ps
+  before). Probe cp02 chose the cells and runs e04 to e07 timed them.
+- The top's placement, tree and routing are redone when the partition's
+  views change. The top built again against the new views needed two new
+  entries in its ECO table, the ``hclk`` reset hand-over's pads and one
+  data buffer.
+- Flat, the ``hclk`` lag at the crossing registers improves at its low end
+  (-2.5 ps at FF, against -7.3) and the skew across the hierarchy falls to
+  88.8 ps. Flat setup at SS improves to -28.7 ps (-32.8 ps), but on 381
+  endpoints (53), because the copies' paths into the pattern memories lost
+  about 14 ps to the partition's ECO and now miss flat too. The rebuilt top
+  puts ``u_port2``'s ``hclk`` pin lag at 153.7 ps at SS, over its window of
+  128 to 150 ps (147.9 ps in release 1.2).
+
+Open items:
+
+- The top's ``parasitics`` and ``port_buffers`` checks, on the 4,176 nets
+  and 4,196 pins where the top's pins lie on the partitions' pins by
+  abutment (``tool:`` rows, tried again with sign-off 1.6d in runs t01,
+  s09, t02, s11, s13, t03, s15, t04 and s17).
+- Flat setup at SS on the ``cclk`` half-cycle class, -28.7 ps on 381
+  endpoints (rc9, attempts rc4, h01 and h02).
+- The ``hclk`` lag at the crossing registers, flat, +12.7 to 41.7 ps at SS
+  and -2.5 to 35.1 ps at FF against 0 to 40 (rc9), after leaf buffers
+  (r06), leaf pad cells (l01), the top's ECO stage (e01 to e03) and the
+  partition's ECO stage (cp02, e04 to e07), and ``u_port2``'s pin lag at
+  SS.
+
+Release 1.2
+-----------
+
+Release 1.2 is the design at commit ``d1de468``, with its figures from run
+rc8: the whole sign-off runs s14 (partition, SIGNOFF PASS) and s15 (top,
+SIGNOFF OPEN) from one ``make signoff`` of ``a779776`` in a clean clone with
+an empty build folder, and the own checks on their layouts and parasitics at
+``d1de468`` (run k01). Later commits change only documents, run records and
+``signoff/pending``. The layouts are release 1.1's, byte for byte.
+
+Changes against release 1.1:
+
+- The partition's timing views for the top's sign-off, reports and hand-off
+  are written from the partition's sign-off parasitics (``make
+  views-port``).
+- Flat timing joins the top pins that lie on partition pins to the
+  partitions' parasitics (``scripts/abutted_spef.py``), so the partition's
+  model agrees with flat timing within 5 ps on every functional class.
+
+Open items:
+
+- The top's ``parasitics`` and ``port_buffers`` checks, on the 4,176 nets
+  and 4,196 pins where the top's pins lie on the partitions' pins by
+  abutment (``tool:`` rows, tried again with sign-off 1.6d in runs t01,
+  s09, t02, s11, s13, t03 and s15).
+- Flat setup at SS on the ``cclk`` half-cycle class, -32.8 ps (rc8,
+  attempts rc4, h01 and h02).
+- The ``hclk`` lag at the crossing registers, +4.0 to 41.0 ps at SS and -7.3
+  to 34.0 ps at FF against 0 to 40 (rc8), after three builds with leaf
+  buffers (r06), leaf pad cells in the tree stage (l01) and the ECO stage
+  (e01 to e03, rc7).
+- The partition's ``hclk`` lag at its crossing registers at the assumed pin
+  lag, 20.4 to 48.6 ps at SS (s14), whose high end is the ``part_data``
+  pair, with the record's transfer registers up to 46.8 ps (probe cp01).
+- The partition's ``cclk`` tree, 315.8 ps against 300 at the pattern
+  memories' clock pins (s04, s06, s08, and s12 and s14 on the same layout
+  as s08). Probe cp01 found that stronger memory clock buffers reach only
+  310.7 ps and cost the write data copies 6.3 ps of margin, and run p02,
+  which tapped the two latest memories one buffer up the tree, moved the
+  whole routed tree and read 317.4 ps at another memory.
+
+Release 1.1
+-----------
+
+Release 1.1 is the design at commit ``490c9fe``, with its figures from run
+rc7: the whole sign-off runs s12 (partition, SIGNOFF PASS) and s13 (top,
+SIGNOFF OPEN), and the own checks on their layouts and parasitics, all from
+one ``make signoff`` in a clean clone with an empty build folder. Later
+commits change only documents, run records, ``runs/signoff.csv`` and
+``signoff/pending``. The partition and the routed top up to the ECO stage
+are release 1.0's, and the top's sign-off reads partition views written from
+the flow's extraction.
+
+Changes against release 1.0:
+
+- The ECO stage on the routed top (``flow/eco.tcl``) puts the ``hclk`` lag
+  at every partition pin and at the top's reset hand-over inside its
+  window.
+
+Open items:
+
+- The top's ``parasitics`` and ``port_buffers`` checks, on the 4,176 nets
+  and 4,196 pins where the top's pins lie on the partitions' pins by
+  abutment (``tool:`` rows, tried again with sign-off 1.6d in runs t01,
+  s09, t02, s11 and s13).
+- Flat setup at SS on the ``cclk`` half-cycle class, -32.8 ps (rc7,
+  attempts rc4, h01 and h02).
+- The ``hclk`` lag at the crossing registers, +4.0 to 41.0 ps at SS and -7.3
+  to 34.0 ps at FF against 0 to 40 (rc7), after three builds with leaf
+  buffers (r06), leaf pad cells in the tree stage (l01) and the ECO stage
+  (e01 to e03, rc7).
+- The partition's ``cclk`` tree, 315.8 ps against 300 (s04, s06, s08, and
+  s12 on the same layout as s08).
+
+Release 1.0
+-----------
+
+Release 1.0 is the design at commit ``d480a96``, with its figures from run
+rc5: the whole sign-off runs s08 (partition, SIGNOFF PASS) and s09 (top,
+SIGNOFF OPEN), and the own checks on their layouts and parasitics, all from
+one ``make signoff`` in a clean clone with an empty build folder. Later
+commits change only documents, run records, ``runs/signoff.csv``,
+``signoff/pending`` and the name check of the two report generators.
+
+Open items:
+
+- The top's ``parasitics`` and ``port_buffers`` checks, on the 4,176 nets
+  and 4,196 pins where the top's pins lie on the partitions' pins by
+  abutment (``tool:`` rows, tried again with sign-off 1.6d in runs t01 and
+  s09).
+- Flat setup at SS on the ``cclk`` half-cycle class, -32.8 ps (rc5,
+  attempts in m04, rc3 and rc4).
+- The ``hclk`` lag at the partition pins at SS (up to 157.1 ps against 150)
+  and at the crossing registers (-10.8 to 49.8 ps against 0 to 40), after
+  three builds with leaf buffers from the routed trunk (r06) and rc5.
+- The partition's ``cclk`` tree, 315.8 ps against 300 (s04, s06, s08).
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``f9289e5``. A change to the RTL after the
+freeze goes in with the report line or failing test that calls for it, and
+coverage (100% of lines and branches at both levels, runs s02 and s03) is
+part of the landing checks. The changes since the freeze, newest first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Called for by
+     - Checked by
+   * - ``db4bc5e``
+     - The record transfer gate's enable comes from the falling-edge
+       register ``transfer_enable``, loaded from ``map_done_next`` (the
+       compare's next state of ``map_done``), and the write data copies'
+       gate enable ``load_data`` is a falling-edge register loaded from
+       ``capture``. No half-cycle path ends at a clock-gate enable.
+     - The report line of ``fcu_top_flat_timing`` (run rc10, own checks
+       k03): flat func setup at SS -24.5 ps on 4 endpoints.
+     - (to be filled from the release run)
+   * - ``df5a32d``
+     - The simulation-only assertion ``data_copy_multicycle`` is armed at
+       the fourth falling edge in a row with ``rst_fall`` high. Synthesis
+       gives both netlists byte for byte as before.
+     - Gate-level simulation of the top's sign-off run s20: the assertion
+       fired in 11 of 22 runs, all with the second random power-up state,
+       before the reset had passed.
+     - gs01 (22 of 22), m05 (the broken copy fails 0 of 11), the four-state
+       reset check (rc10), s21 and s22.
+   * - ``aa6ccc0``, ``1063f1e``
+     - The pattern writer gains the simulation-only assertion
+       ``data_copy_multicycle`` for the multicycle of ``part_data`` into the
+       write data copies, later compared four-state. Synthesis does not read
+       it, and the netlist is unchanged.
+     - Flat timing of run s07 (-62.6 ps at SS on 613 endpoints against the
+       first falling edge), and the four-state reset check of run rc1.
+     - m04: 17 of 17 bench items on the commit, 0 of 11 runs on a copy
+       whose data gate opens with ``capture``.
+   * - ``7bd41e9``
+     - The partition's falling-edge pattern write data register becomes one
+       copy for each row of pattern memories.
+     - The row ``fcu_port:slack`` of run s04 (-2.8 ps).
+     - s06.
+
+The frozen floorplan gives this outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - die of ``fcu_top``
+     - 877.824
+     - 278.1
+   * - partition ``fcu_port``, four copies in a row on the south edge
+     - 207.576
+     - 182.52
+
+The partition is sized for the specification's starting utilization of 62%
+of its core (205.416 by 180.36 um inside a 1.08 um margin). Its cells filled
+64.9% of the core after routing (run s02).
+
+The frozen RTL is built at ``LANES`` = 16, the planned and largest legal
+value. The first full-size synthesis with scan flops and clock gates in gave
+29,885 cells for the partition and 5,824 for the top (run r01), and the
+top's record buffers later took it to 8,453 (run c01). Both are well under
+the plan's estimates of 60,000 and 20,000, and ``LANES`` = 16 is the value
+nearest them, so no logic was added.
