@@ -141,9 +141,10 @@ $(BUILD)/$(1)/placed_timing.txt: $(BUILD)/$(1)/placed.odb flow/report_timing.tcl
 	@STAGE=placed SLOW_LIBS='$(SLOW_LIBS_$(1))' DB_IN=$$< SDC_IN=$(SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_OUT=$$@ \
 	  $(PNR_RUN) flow/report_timing.tcl > $(BUILD)/$(1)/report_placed.log 2>&1
 
-$(BUILD)/$(1)/%_timing.txt: $(BUILD)/$(1)/%.odb flow/report_timing.tcl
+$(BUILD)/$(1)/%_timing.txt: $(BUILD)/$(1)/%.odb flow/report_timing.tcl flow/parasitics.tcl
 	@echo 'timing: $(1) $$*'
 	@STAGE=$$* SLOW_LIBS='$(SLOW_LIBS_$(1))' DB_IN=$$< SDC_IN=$(BUILD)/$(1)/$$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT_OUT=$$@ \
+	  NUM_CORES=$(NUM_CORES) EXTRA_LEFS='$(BLOCK_LEFS_$(1))' \
 	  $(PNR_RUN) flow/report_timing.tcl > $(BUILD)/$(1)/report_$$*.log 2>&1
 
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
@@ -260,12 +261,12 @@ ABSTRACT_SOURCE ?= final
 define abstract_corner
 	@echo 'views: fcu_port $(1)$(if $(4), with $(4))'
 	@CORNER=$(1) CORNER_LIBS='$(call corner_libs,$(1))' DB_IN=$(2) SDC_IN=$(VIEWS_SDC) OUT_DIR=$(3) SPEF_IN=$(4) \
-	  PROPAGATED=$(if $(filter placed,$(ABSTRACT_SOURCE)),0,1) EXTRACTED=$(if $(filter routed final,$(ABSTRACT_SOURCE)),1,0) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PROPAGATED=$(if $(filter placed,$(ABSTRACT_SOURCE)),0,1) EXTRACTED=$(if $(filter routed final,$(ABSTRACT_SOURCE)),1,0) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	  $(PNR_RUN) flow/abstract.tcl > $(3)/abstract_$(1).log 2>&1 || { tail -20 $(3)/abstract_$(1).log; exit 1; }
 
 endef
 
-$(PORT_VIEWS)/fcu_port.lef: $(BUILD)/fcu_port/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+$(PORT_VIEWS)/fcu_port.lef: $(BUILD)/fcu_port/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/parasitics.tcl
 	mkdir -p $(@D)
 	$(foreach corner,SS TT FF,$(call abstract_corner,$(corner),$<,$(@D)))
 

@@ -19,9 +19,9 @@ set spef_in [expr {[info exists ::env(SPEF_IN)] ? $::env(SPEF_IN) : ""}]
 if {$spef_in ne ""} {
   read_spef $spef_in
 } elseif {$::env(EXTRACTED)} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(OUT_DIR)/fcu_port_$corner.spef
-  read_spef $::env(OUT_DIR)/fcu_port_$corner.spef
+  # Sign-off's extraction, written as fcu_port_CORNER.spef
+  source [file dirname [info script]]/parasitics.tcl
+  layout_parasitics $corner $::env(OUT_DIR)
 } else {
   estimate_parasitics -placement
 }

@@ -13,10 +13,9 @@ if {$::env(STAGE) eq "placed"} {
   if {$::env(STAGE) eq "cts"} {
     estimate_parasitics -placement
   } else {
-    # Timing sees an extraction only once it is read back as SPEF
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(REPORT_OUT).spef
-    read_spef $::env(REPORT_OUT).spef
+    # Sign-off's extraction, read back as SPEF
+    source [file dirname [info script]]/parasitics.tcl
+    layout_parasitics SS [file dirname $::env(REPORT_OUT)]/parasitics_$::env(STAGE)
   }
 }
 
