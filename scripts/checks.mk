@@ -64,7 +64,7 @@ check-clocks: $(CHECK_DB)
 	  report=$(CHECK_DIR)/$(CHECK_LEVEL)/clocks_$(CHECK_NAME)_$${corner}_$$mode.txt; \
 	  $(CHECK_ENV) CORNER=$$corner MODE=$$mode DESIGN_IN=$< SDC_IN=constraints/$(CHECK_LEVEL)_$$mode.sdc \
 	    SPEFS="$(call spefs_shell,$(CHECK_LEVEL))" $(PNR_RUN) -threads $(NUM_CORES) scripts/clock_tree.tcl > $$report 2>&1 || status=1; \
-	  sed -n '/^clock tree of/,$$p' $$report; \
+	  sed -n '/^clock tree of\|^FAIL/,$$p' $$report; \
 	done; done; exit $$status
 
 check-clocks-flat: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(FLAT_JOINS)
@@ -73,7 +73,7 @@ check-clocks-flat: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(FLAT_JOINS)
 	  report=$(CHECK_DIR)/fcu_top/clocks_flat_$${corner}_$$mode.txt; \
 	  $(FLAT_ENV) CORNER=$$corner MODE=$$mode DESIGN_IN='$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)' SDC_IN=constraints/fcu_flat_$$mode.sdc \
 	    SPEFS="$(flat_spefs_shell)" $(PNR_RUN) -threads $(NUM_CORES) scripts/clock_tree.tcl > $$report 2>&1 || status=1; \
-	  sed -n '/^clock tree of/,$$p' $$report; \
+	  sed -n '/^clock tree of\|^FAIL/,$$p' $$report; \
 	done; done; exit $$status
 
 check-vt: $(CHECK_NETLIST)
@@ -100,7 +100,7 @@ check-flat: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(FLAT_JOINS)
 	  report=$(CHECK_DIR)/fcu_top/flat_$${corner}_$$mode.txt; \
 	  $(FLAT_ENV) CORNER=$$corner MODE=$$mode DESIGN_IN='$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)' SDC_IN=constraints/fcu_flat_$$mode.sdc \
 	    SPEFS="$(flat_spefs_shell)" $(PNR_RUN) -threads $(NUM_CORES) scripts/flat_timing.tcl > $$report 2>&1 || status=1; \
-	  sed -n '/^timing of/,$$p' $$report | grep -v '^\[WARNING'; \
+	  sed -n '/^timing of\|^FAIL/,$$p' $$report | grep -v '^\[WARNING'; \
 	done; done; exit $$status
 
 check-scan: $(CHECK_NETLIST) $(if $(filter fcu_top,$(CHECK_LEVEL)),$(CHECK_PORT_NETLIST))

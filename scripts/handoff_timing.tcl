@@ -83,48 +83,17 @@ if {[llength $model] > 0} {
 # Parasitics. A driver without them is accepted only where its net carries no
 # wire in the layout: a port that lies on a partition pin by abutment, or a
 # pin that drives nothing.
+source [file join [file dirname [info script]] annotation.tcl]
 read_quietly $::env(SPEF) [list read_spef $::env(SPEF)]
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+set annotation [driver_annotation $::env(BLOCKS)]
+if {[dict size $annotation] == 0} {
   puts "FAIL $::env(SPEF): no annotation report"
   exit 1
 }
-set unexplained {}
-foreach line [split $annotation "\n"] {
-  if {![regexp {^ (\S+)$} $line -> name]} {
-    continue
-  }
-  set driver [get_pins -quiet $name]
-  if {[llength [get_ports -quiet $name]] > 0} {
-    set net [get_nets -quiet $name]
-  } elseif {[llength $driver] == 1} {
-    set net [get_nets -quiet -of_objects $driver]
-  } else {
-    lappend unexplained $name
-    continue
-  }
-  set wired 0
-  if {[llength $net] > 0} {
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {$pin eq $driver} {
-        continue
-      }
-      set instance [get_cells -of_objects $pin]
-      if {[get_property $instance ref_name] ni $::env(BLOCKS)} {
-        set wired 1
-      }
-    }
-  }
-  if {$wired} {
-    lappend unexplained $name
-  }
-}
-if {$partial > 0 || [llength $unexplained] > 0} {
-  puts "FAIL $::env(SPEF): $partial drivers partly annotated, [llength $unexplained] unannotated on wired nets"
-  foreach name [lrange $unexplained 0 9] {
+dict with annotation {}
+if {$partial > 0 || [llength $wired] > 0} {
+  puts "FAIL $::env(SPEF): $partial drivers partly annotated, [llength $wired] unannotated on wired nets"
+  foreach name [lrange $wired 0 9] {
     puts "  $name"
   }
   exit 1

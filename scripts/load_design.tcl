@@ -18,11 +18,24 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64} {
   read_liberty $lib_dir/$macro.lib
 }
+set view_libs {}
 if {[info exists ::env(EXTRA_LIBS)]} {
   foreach lib $::env(EXTRA_LIBS) {
-    read_liberty [string map [list %CORNER% $corner] $lib]
+    set file [string map [list %CORNER% $corner] $lib]
+    read_liberty $file
+    lappend view_libs [file normalize $file]
   }
 }
+# Cells of the partition views, which stand for a partition in a database
+set view_cells {}
+set libraries [sta::liberty_library_iterator]
+while {[$libraries has_next]} {
+  set library [$libraries next]
+  if {[file normalize [$library filename]] in $view_libs} {
+    lappend view_cells {*}[lmap cell [get_lib_cells -quiet [$library name]/*] {get_name $cell}]
+  }
+}
+$libraries finish
 
 # Design: a database, a DEF with its LEFs, or netlists linked at TOP
 set design_files $::env(DESIGN_IN)
@@ -59,6 +72,7 @@ switch -glob -- $first {
 set design_name [current_design]
 
 # Parasitics: SPEF per level where given (PATH=FILE, a bare FILE for the top)
+source [file join [file dirname [info script]] annotation.tcl]
 set spef_files [expr {[info exists ::env(SPEFS)] ? $::env(SPEFS) : {}}]
 proc read_parasitics {spef_files} {
   foreach item $spef_files {
@@ -92,12 +106,12 @@ if {[info exists ::env(REQUIRE_SPEF)] && $::env(REQUIRE_SPEF) && [llength $spef_
 }
 if {[llength $spef_files] > 0} {
   read_parasitics $spef_files
-  with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  set annotation [driver_annotation $view_cells]
+  if {[dict size $annotation] == 0} {
     puts "FAIL: no parasitic annotation report"
     exit 1
   }
+  dict with annotation {}
   # A partly annotated driver keeps its wire capacitance but loses the
   # resistance to its loads, so its wire delay and the slew at its loads are
   # lost. In flat timing this is a top port on a partition pin that is not
@@ -106,7 +120,21 @@ if {[llength $spef_files] > 0} {
     puts "FAIL: $partial drivers only partly annotated, not joined to their loads by resistors"
     exit 1
   }
-  set parasitics "SPEF ([llength $spef_files] files), $unannotated drivers without parasitics, $partial partly"
+  # An unannotated driver of a wired net is timed with no wire at all, as
+  # where a partition copy's SPEF is missing from a flat session
+  if {[llength $wired] > 0} {
+    set regions {}
+    foreach name $wired {
+      dict incr regions [expr {[regexp {^([^/]+)/.+/} $name -> region] ? $region : "top"}]
+    }
+    puts "FAIL: $unannotated drivers without parasitics, [llength $wired] of them on wired nets ([join [lmap {region count} $regions {string cat "$count in $region"}] {, }])"
+    foreach name [lrange $wired 0 9] {
+      puts "  $name"
+    }
+    exit 1
+  }
+  set kinds [lmap {kind count} [lsort -stride 2 -index 1 -integer -decreasing $unwired] {string cat "$count $kind"}]
+  set parasitics "SPEF ([llength $spef_files] files), $unannotated drivers without parasitics, none on a wired net ([join $kinds {, }]), $partial partly"
 } elseif {$placed} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
