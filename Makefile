@@ -212,32 +212,46 @@ check-floorplan-$(2): $(BUILD)/$(1)/placed.def
 
 endef
 
-# ECO on the routed database of a level that has a table for it: pads on the
-# clock paths swapped to another threshold flavour, which moves no wire, or to
-# another cell, which is placed again and has its own nets routed again
-# (flow/eco.tcl). The finish then starts from the ECO's database.
+# Clock ECO on the routed database of a level: the clock cells that the
+# level's roles file names by what they do take the flavour or cell that
+# timing at SS, TT and FF prefers, each corner in a timing session of its own
+# with the layout's own extraction (flow/eco.tcl, flow/eco_corner.tcl). A
+# flavour moves no wire; another outline is placed again and has its own nets
+# routed again. The stage fails on a missed target and writes what it chose
+# and measured to eco_report.txt. The finish then starts from its database.
 # $(1) level
+PARASITICS_SCRIPT ?= flow/parasitics.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_corner.tcl scripts/clock_figures.tcl scripts/load_design.tcl $(PARASITICS_SCRIPT)
 define eco_rules
 
-$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/eco,$(BUILD)/$(1)/routed.odb flow/eco.tcl $(ECO_TABLE_$(1)),$(ECO_ENV_$(1)) $(NUM_CORES)))
+$(eval $(call stamp_rule,$(BUILD)/$(1)/.stamp/eco,$(BUILD)/$(1)/routed.odb $(ECO_SCRIPTS) $(ECO_ROLES_$(1)) $(FLOW_CONSTRAINTS_$(1)) $(ECO_VIEWS_$(1)),$(ECO_ENV_$(1)) $(NUM_CORES)))
 
 $(BUILD)/$(1)/balanced.odb: $(BUILD)/$(1)/.stamp/eco
 	@echo 'ECO: $(1)'
-	@DB_IN=$(BUILD)/$(1)/routed.odb DB_OUT=$$@ ECO_TABLE=$(ROOT)/$(ECO_TABLE_$(1)) $(ECO_ENV_$(1)) \
+	@DB_IN=$(BUILD)/$(1)/routed.odb DB_OUT=$$@ ECO_ROLES=$(ROOT)/$(ECO_ROLES_$(1)) \
+	  ECO_SDC='func $(ROOT)/constraints/$(1)_func.sdc shift $(ROOT)/constraints/$(1)_shift.sdc flat_func $(ROOT)/constraints/fcu_flat_func.sdc' \
+	  ECO_DIR=$(BUILD)/$(1)/eco ECO_REPORT=$(BUILD)/$(1)/eco_report.txt PARASITICS_SCRIPT=$(abspath $(PARASITICS_SCRIPT)) \
+	  FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) $(ECO_ENV_$(1)) \
 	  NUM_CORES=$(NUM_CORES) DRC_OUT=$(BUILD)/$(1)/eco_drc.rpt \
-	  $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
+	  $(PNR_RUN) -threads $(NUM_CORES) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
 	@grep -h 'FLW-097' $(BUILD)/$(1)/eco.log
 	cp $(BUILD)/$(1)/routed.sdc $(BUILD)/$(1)/balanced.sdc
 
 endef
 
-ECO_TABLE_fcu_port := flow/fcu_port/eco_table.tcl
+ECO_ROLES_fcu_port := flow/fcu_port/eco_roles.tcl
 # The routing layers of flow/fcu_port/config.mk and the platform's clock layer
 ECO_ENV_fcu_port := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4
 FINAL_SOURCE_fcu_port := balanced
-ECO_TABLE_fcu_top := flow/fcu_top/eco_table.tcl
-# The routing layers of flow/fcu_top/config.mk, for cells that the ECO places again
-ECO_ENV_fcu_top := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6
+ECO_ROLES_fcu_top := flow/fcu_top/eco_roles.tcl
+# The routing layers of flow/fcu_top/config.mk, for cells that the ECO places
+# again, the partition's views at each corner, and for the flat sessions its
+# netlist and layout
+ECO_VIEWS_fcu_top := $(PORT_VIEWS)/fcu_port.lef $(foreach corner,SS TT FF,$(PORT_VIEWS)/fcu_port_$(corner).lib) \
+  $(BUILD)/fcu_port/final.v $(BUILD)/fcu_port/final.odb constraints/fcu_flat_func.sdc constraints/fcu_port_pattern_load.sdc scripts/abutted_spef.py flow/export_verilog.tcl
+ECO_ENV_fcu_top := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 EXTRA_LIBS=$(ROOT)/$(PORT_VIEWS)/fcu_port_%CORNER%.lib \
+  EXTRA_LEFS=$(ROOT)/$(PORT_VIEWS)/fcu_port.lef \
+  ECO_PORT_NETLIST=$(ROOT)/$(BUILD)/fcu_port/final.v ECO_PORT_DB=$(ROOT)/$(BUILD)/fcu_port/final.odb
 FINAL_SOURCE_fcu_top := balanced
 
 $(eval $(call level_rules,fcu_port,port))

@@ -16,6 +16,7 @@ proc set_max_transition {args} {
 }
 
 source [file join [file dirname [info script]] load_design.tcl]
+source [file join [file dirname [info script]] clock_figures.tcl]
 set mode $::env(MODE)
 
 # Nominal figures for the corner: OCV derates are a timing margin, not part of the tree
@@ -39,29 +40,6 @@ proc judge {ok text} {
     puts "  $text  FAIL"
     lappend ::failures $text
   }
-}
-
-# Arrival of the rising source edge of a clock at a pin, whichever edge the pin sees
-proc clock_arrival {pin clock} {
-  with_output_to_variable text {report_arrival $pin}
-  foreach line [split $text "\n"] {
-    if {[regexp "^\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $line -> rise_min rise_max fall_min fall_max]} {
-      if {$rise_max ne "---"} {
-        return $rise_max
-      }
-      if {$fall_max ne "---"} {
-        return $fall_max
-      }
-    }
-  }
-  return ""
-}
-
-proc region_of {name} {
-  if {[regexp {^(u_port[0-9]+)[./]} $name -> region]} {
-    return $region
-  }
-  return own
 }
 
 puts "clock tree of $design_name, corner $corner, mode $mode"
@@ -91,83 +69,13 @@ if {[dict size $measured] == 0} {
 }
 
 # Clock network pins and the cells on it
-set tree_cells 0
-set clock_pins {}
-foreach net [sta::find_all_clk_nets] {
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {![get_property $pin is_hierarchical]} {
-      lappend clock_pins $pin
-    }
-  }
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    if {[regexp {^(BUF|HB|INV|CKINV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      incr tree_cells
-    }
-  }
-}
+lassign [clock_network] clock_pins tree_cells
 puts "clock network: [llength $clock_pins] pins, $tree_cells buffers and inverters"
 judge [expr {$tree_cells > 0}] "clock tree built: $tree_cells buffers and inverters"
 
-# Sink arrivals per clock. The timer counts a macro clock pin without a register
-# check (the window's write clock) as no register clock, so such pins are taken
-# from the clock network.
-set sink_pins [all_registers -clock_pins]
-set listed [lmap pin $sink_pins {get_full_name $pin}]
-foreach pin $clock_pins {
-  if {[get_property $pin direction] eq "input" && [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]
-      && [get_full_name $pin] ni $listed} {
-    lappend sink_pins $pin
-  }
-}
-# A register that makes a generated clock (the hclk divider) is the root of
-# that clock, not a sink of its master: it is reported apart and left out of
-# the insertion and skew of its master
-set generators {}
-foreach clock [all_clocks] {
-  if {![get_property $clock is_generated]} {
-    continue
-  }
-  set pins [get_property $clock sources]
-  for {set level 0} {$level < 8 && [llength $pins] > 0} {incr level} {
-    set drivers {}
-    foreach pin $pins {
-      foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
-        set net [get_nets -quiet -of_objects $input]
-        if {$net ne ""} {
-          lappend drivers {*}[get_pins -quiet -of_objects $net -filter "direction==output"]
-        }
-      }
-    }
-    set pins {}
-    foreach driver $drivers {
-      set register_clocks [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "is_register_clock==1"]
-      if {[llength $register_clocks] > 0} {
-        lappend generators {*}[lmap pin $register_clocks {get_full_name $pin}]
-      } else {
-        lappend pins $driver
-      }
-    }
-  }
-}
-
-set sinks {}
-foreach pin $sink_pins {
-  set cell [get_cells -of_objects $pin]
-  set master [get_property $cell ref_name]
-  set kind [expr {$master eq "fcu_port" ? "block" : ([string match fake* $master] ? "macro" : "register")}]
-  if {[get_full_name $pin] in $generators} {
-    set kind generator
-  }
-  foreach clock [dict keys $measured] {
-    set arrival [clock_arrival $pin $clock]
-    if {$arrival eq ""} {
-      continue
-    }
-    lassign [dict get $measured $clock] reference_port reference_arrival
-    set name [get_full_name $pin]
-    dict lappend sinks $clock [list $name [region_of $name] $kind $arrival [expr {$arrival - $reference_arrival}]]
-  }
-}
+# Sink arrivals per clock, generated clock roots apart
+set generators [generator_pins]
+set sinks [sink_arrivals [clock_sink_pins $clock_pins] $generators $measured]
 
 # Insertion and skew per clock and region
 foreach clock [dict keys $measured] {
@@ -242,37 +150,11 @@ foreach clock [dict keys $measured] {
 }
 
 # Lag of hclk behind cclk at the registers of each crossing path
-proc clock_pin_of {pin clock} {
-  foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
-    if {[get_property $candidate is_register_clock] && [clock_arrival $candidate $clock] ne ""} {
-      return $candidate
-    }
-  }
-  return ""
-}
-
 if {$mode eq "func" && [dict exists $measured cclk] && [dict exists $measured hclk]} {
-  set lags {}
-  foreach {from to} {hclk cclk cclk hclk} {
-    foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
-      set start [clock_pin_of [get_property $path_end startpoint] $from]
-      set end [get_property $path_end endpoint_clock_pin]
-      if {$start eq "" || $end eq ""} {
-        continue
-      }
-      if {[get_property [get_cells -of_objects $start] ref_name] eq "fcu_port" || [get_property [get_cells -of_objects $end] ref_name] eq "fcu_port"} {
-        continue
-      }
-      set hclk_pin [expr {$from eq "hclk" ? $start : $end}]
-      set cclk_pin [expr {$from eq "hclk" ? $end : $start}]
-      set lag [expr {[clock_arrival $hclk_pin hclk] - [clock_arrival $cclk_pin cclk]}]
-      lappend lags [list $lag [get_full_name $hclk_pin] [get_full_name $cclk_pin]]
-    }
-  }
+  set lags [crossing_lags [crossing_pairs]]
   if {[llength $lags] == 0} {
     judge 0 "hclk lag: no crossing paths between cclk and hclk found"
   } else {
-    set lags [lsort -real -index 0 $lags]
     set least [lindex $lags 0]
     set most [lindex $lags end]
     puts "hclk lag behind cclk at [llength $lags] crossing paths[expr {$partition_level ? ", with the top's share taken from the SDC's hclk source latency" : ""}]"

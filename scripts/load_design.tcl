@@ -98,8 +98,9 @@ set mode_sdc $::env(SDC_IN)
 set ::clock_tree_built [expr {!([info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS))}]
 read_sdc $mode_sdc
 
-# Parasitics after the constraints (a second time with SPEF_FIRST), else
-# estimates from placement, else none
+# Parasitics after the constraints (a second time with SPEF_FIRST), else the
+# layout's own extraction where a session has defined it, else estimates
+# from placement, else none
 if {[info exists ::env(REQUIRE_SPEF)] && $::env(REQUIRE_SPEF) && [llength $spef_files] == 0} {
   puts "FAIL: no sign-off parasitics for a routed database"
   exit 1
@@ -135,6 +136,9 @@ if {[llength $spef_files] > 0} {
   }
   set kinds [lmap {kind count} [lsort -stride 2 -index 1 -integer -decreasing $unwired] {string cat "$count $kind"}]
   set parasitics "SPEF ([llength $spef_files] files), $unannotated drivers without parasitics, none on a wired net ([join $kinds {, }]), $partial partly"
+} elseif {$placed && [info procs layout_parasitics] ne ""} {
+  set layout_spef [layout_parasitics $corner {*}[expr {[info exists ::env(PARASITICS_DIR)] ? [list $::env(PARASITICS_DIR)] : {}}]]
+  set parasitics "extraction of the layout ($layout_spef)"
 } elseif {$placed} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement

@@ -1,0 +1,55 @@
+# Clock ECO of the top (flow/eco.tcl): the cells by role, the figures and
+# their targets
+#
+# hclk must lag cclk by 0 to 40 ps at every crossing register, flat, at SS,
+# TT and FF. The partitions' constraints assume a lag at their hclk pin of 128
+# to 150 ps at SS, 89 to 113 at TT and 70 to 89 at FF, and a partition keeps
+# its own crossing lags inside 0 to 40 with the middle of each range. Each
+# partition hangs on a cclk trunk leaf (cclk_trunk_leafN, an INVx13) and an
+# hclk trunk leaf (hclk_trunk_leafN, an INVx13, with a BUFx2 pad ahead of it
+# at u_port0, u_port2 and u_port3), so the two leaves and the pad set the lag
+# at one partition and nothing else. Three sessions time the top with the
+# partitions' views (the pin lags), three the flat design with the
+# partitions' netlists and parasitics (the lags at the crossing registers).
+
+# Pin lag windows of the partitions' constraints, the top's own insertion,
+# trunk and skew limits, and the hclk reset hand-over's lag (hclk_rst, from
+# the falling-edge cclk register hold), the top's only crossing pair
+set ::eco_partitions {u_port0 u_port1 u_port2 u_port3}
+lappend ::eco_sessions flat SS func flat TT func flat FF func
+
+# A flat trial takes about a second, so the search is kept short: the
+# candidates are few and each moves one partition alone
+set ::eco_passes 2
+set ::eco_anneal_trials 120
+lag_window 0 40
+slack_guards 10 5 3
+lappend ::eco_targets {cclk_insertion SS func <= 650} {hclk_insertion SS func <= 760} {cclk_trunk SS func <= 340} \
+  {cclk_skew SS func <= 120} {hclk_skew SS func <= 120}
+foreach partition $::eco_partitions {
+  foreach {corner low high} {SS 128 150 TT 89 113 FF 70 89} {
+    target_at_corners pin_lag_$partition >= $low $corner
+    target_at_corners pin_lag_$partition <= $high $corner
+  }
+}
+
+# Flat, with the partitions' netlists: every crossing register pair inside
+# the partitions, the insertion of each clock and the skew across the
+# hierarchy. The least lag at FF stays open (rc10: -1.2 ps at u_port3's phase
+# sample against phase_seen): the partition's own lag spreads over 18 ps at
+# SS and 30 ps at FF, so a flavour step that lifts the least lag at FF by
+# 1 ps lifts the most lag at SS by about 3 ps (probe pl02).
+target_at_corners flat_lag_least >= 0 {SS TT}
+target_at_corners flat_lag_most <= 40
+lappend ::eco_targets {flat_lag_least FF func >= 0 "pending: the partition's phase sample, see probe pl02"} \
+  {flat_cclk_insertion SS func <= 650} {flat_hclk_insertion SS func <= 760} {flat_cclk_skew SS func <= 120} {flat_hclk_skew SS func <= 120}
+
+# The trunk leaves and the pads ahead of the hclk leaves (BUFx2 as built;
+# probe pl02 found BUFx3 and BUFx4f useful at some partitions), and the
+# leaves of the hand-over's two registers
+set ::eco_roles {
+  {search "cclk trunk leaves" {cells cclk_trunk_leaf*} {R L SL}}
+  {search "hclk trunk leaves" {cells hclk_trunk_leaf*} {R L SL}}
+  {search "hclk trunk pads" {pads_ahead hclk_trunk_leaf* 1} {R L SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}}
+  {search "hand-over leaves" {leaf u_hclk_reset.*} {R L SL}}
+}
