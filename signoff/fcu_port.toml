@@ -10,6 +10,13 @@ synth = "build/fcu_port/synth.v"
 def = "build/fcu_port/final.def"
 gds = "build/fcu_port/final.gds"
 
+# Power and IR drop are signed off at line rate, over the window that the
+# workload run prints, and not over its whole run, which is mostly the
+# pattern load through the register port
+[power]
+from_ns = "line_rate_from_ns"
+to_ns = "line_rate_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fcu_port_func.sdc"]

@@ -6,6 +6,13 @@ synth = "build/fcu_top/synth.v"
 def = "build/fcu_top/final.def"
 gds = "build/fcu_top/final.gds"
 
+# Power and IR drop are signed off at line rate, over the window that the
+# workload run prints, and not over its whole run, which is mostly the
+# pattern load through the register port
+[power]
+from_ns = "line_rate_from_ns"
+to_ns = "line_rate_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fcu_top_func.sdc"]

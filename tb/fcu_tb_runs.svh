@@ -62,11 +62,138 @@
     end
   endtask
 
+  // One flit in 64 fails and two differ in masked bytes only, so that the
+  // log takes records all through a long line-rate stream on four ports
+  function automatic void sparse_variants(input int site);
+    for (int n = 0; n < 1024; n++) begin
+      variant_of[site][n] = (n % 64 == 7 || n % 64 == 1 || n % 64 == 2) ? 0 : 2;
+    end
+  endfunction
+
+  // Writes a part of a row again with the data that the sites already hold
+  task automatic reload_part(input int row, input int part);
+    reg_write_word(REG_PAT_ADDR, {12'd0, 4'hF, 4'd0, 6'(row), 6'(8 * part)});
+    for (int w = 0; w < 8; w++) begin
+      reg_write_word(REG_PAT_DATA, pattern[row][256 * part + 32 * w +: 32]);
+    end
+  endtask
+
+  // Power window at line rate
+  //
+  // Every port sends count flits back to back, one every two rxclk cycles,
+  // which is one every three cclk cycles. The window opens once the pipelines
+  // are full and closes before the first port runs out of flits, and the
+  // power check reads its bounds from the FIGURE lines. Inside it the host
+  // loads parts that configure wrote, with the same data, so the pattern
+  // writers and the pattern memories' write ports switch too.
+  task automatic line_rate_window(input int count);
+    real start_ns;
+    real end_ns;
+    real fastest_ns;
+    bit closed;
+    int row;
+    logic [31:0] word;
+    settle();
+    check_counters();
+    clear_counters();
+    for (int s = 0; s < 4; s++) begin
+      sparse_variants(s);
+      link_ready(s, 1, 100);
+    end
+    fastest_ns = rxclk_ns[0];
+    for (int p = 1; p < 4; p++) begin
+      if (rxclk_ns[p] < fastest_ns) begin
+        fastest_ns = rxclk_ns[p];
+      end
+    end
+    start_ns = $realtime / 1ns + 150.0;
+    end_ns = $realtime / 1ns + 2.0 * fastest_ns * count - 150.0;
+    closed = 0;
+    fork
+      traffic(0, count, 0, 0, 0, 0);
+      traffic(1, count, 0, 0, 0, 0);
+      traffic(2, count, 0, 0, 0, 0);
+      traffic(3, count, 0, 0, 0, 0);
+      begin
+        #(start_ns * 1ns - $realtime);
+        $display("FIGURE line_rate_from_ns %0.1f", start_ns);
+        #(end_ns * 1ns - $realtime);
+        $display("FIGURE line_rate_to_ns %0.1f", end_ns);
+        closed = 1;
+      end
+      begin
+        row = 0;
+        while (!closed) begin
+          reload_part(row, row % 2 == 0 ? 7 : row % 7);
+          reg_read_word(REG_FLITS + 16'(4 * (row % 4)), word);
+          row = (row + 5) % 64;
+        end
+      end
+    join
+    settle();
+    check_window();
+  endtask
+
+  // Counters after the power window. All of its records fit the log, and one
+  // in 16 is read back, which keeps the run inside the bench's time.
+  task automatic check_window();
+    logic [31:0] value;
+    logic [31:0] wanted_status;
+    logic [255:0] record;
+    int total;
+    int site;
+    bit found;
+    total = 0;
+    for (int s = 0; s < 4; s++) begin
+      total += exp_fails[s];
+    end
+    if (total > 256) begin
+      fail($sformatf("power window: %0d failing flits do not fit the log", total));
+    end
+    reg_read_word(REG_LOG_COUNT, value);
+    check_equal("LOG_COUNT after the power window", value, total);
+    for (int r = 0; r < total; r += 16) begin
+      read_record(r, record);
+      site = int'(record[253:252]);
+      found = 0;
+      foreach (exp_records[site][k]) begin
+        if (!found && exp_records[site][k][245:236] == record[245:236]) begin
+          found = 1;
+          if (exp_records[site][k] != record) begin
+            fail($sformatf("log record %0d (site %0d seq %0d): read %h, expected %h", r, site,
+                           record[245:236], record, exp_records[site][k]));
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("log record %0d (site %0d seq %0d) matches no failing flit", r, site, record[245:236]));
+      end
+    end
+    wanted_status = '0;
+    for (int s = 0; s < 4; s++) begin
+      reg_read_word(REG_FLITS + 16'(4 * s), value);
+      check_equal($sformatf("FLITS%0d", s), value, exp_flits[s]);
+      reg_read_word(REG_FAILS + 16'(4 * s), value);
+      check_equal($sformatf("FAILS%0d", s), value, exp_fails[s]);
+      reg_read_word(REG_LOST + 16'(4 * s), value);
+      check_equal($sformatf("LOST%0d", s), value, 0);
+      wanted_status[s] = exp_flits[s] > 0 && exp_fails[s] == 0;
+      wanted_status[4 + s] = exp_fails[s] > 0;
+    end
+    wanted_status[8] = total == 256;
+    reg_read_word(REG_STATUS, value);
+    check_equal("STATUS", value, wanted_status);
+    check_equal("seq_pass", seq_pass_seen, wanted_status[3:0]);
+    check_equal("seq_fail", seq_fail_seen, wanted_status[7:4]);
+  endtask
+
   // Run: sustained line-rate workload on all four ports
   task automatic run_workload();
     int count;
+    int window_flits;
     real drain;
     if (!$value$plusargs("flits=%d", count)) count = 400;
+    if (!$value$plusargs("window_flits=%d", window_flits)) window_flits = 2000;
     power_up();
     configure(1'b0);
     for (int s = 0; s < 4; s++) begin
@@ -94,8 +221,7 @@
       traffic(2, 120, 0, 5, 5, 0);
       traffic(3, 120, 0, 5, 5, 0);
     join
-    settle();
-    check_counters();
+    line_rate_window(window_flits);
     $display("FIGURE cclk_per_flit %0.2f", drain);
     $display("FIGURE lanes 16");
   endtask
