@@ -42,7 +42,11 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_before.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
 export MACRO_CLOCK_BUFFERS = 1
-export CCLK_ROOT_DELAY = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+# Three delay cells at the cclk root: with four, the tree of commit db4bc5e
+# reached 333.5 ps at SS and an hclk lag down to -8.2 ps (run b01), beyond
+# what the ECO stage can trim; with three, 315.4 ps and 10.6 to 32.9 ps
+# before the ECO (run tx1)
+export CCLK_ROOT_DELAY = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

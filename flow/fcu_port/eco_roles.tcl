@@ -17,7 +17,10 @@ set ::eco_targets {
   {cclk_skew SS func <= 60}
   {hclk_skew SS func <= 60}
 }
-slack_guards 10 10 5
+# Functional hold at FF keeps 5 ps, as shift does: with 10, the search on
+# run tx1's layout stopped 0.7 ps over the 300 ps tree for want of 4 ps of
+# hold at a part_data input, which sign-off needs only above 0.
+slack_guards 10 5 5
 lag_window 0 40
 
 # Flat timing reads the same crossing pairs 7.6 to 16.4 ps lower at SS and
@@ -53,9 +56,9 @@ lappend ::eco_targets {lag_least SS func holds 13} {lag_least TT func holds 9} {
 #   corner, as measured on the layout at hand.
 set ::eco_roles {
   {fixed "write data copies" {registers u_pattern.u_writer.g_row[*].data_copy*} SL}
-  {search "pattern memory clock buffers" {sink u_pattern.g_part[*].u_ram.u_macro clk 2} {R L SL BUFx12f_ASAP7_75t_SL}}
+  {search "pattern memory clock buffers" {sink u_pattern.g_part[*].u_ram.u_macro clk 2} {R L SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}}
   {search "leaves beside the pattern memories" {beside_sink u_pattern.g_part[*].u_ram.u_macro clk} {R L SL}}
-  {search "window memory read clock buffers" {sink u_window.g_col[*].g_bank[*].u_ram.u_macro rclk 2} {R L SL BUFx12f_ASAP7_75t_SL}}
+  {search "window memory read clock buffers" {sink u_window.g_col[*].g_bank[*].u_ram.u_macro rclk 2} {R L SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}}
   {search "cclk root delay chain" {root cclk} {R L SL}}
   {search "cclk tree top" {top cclk 8} {R L SL}}
   {search "hclk tree top" {top hclk 3} {R L SL}}
