@@ -43,7 +43,7 @@
   },
   {
    "port": "scanclk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -98,7 +98,8 @@
    "+test=reset_min",
    "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
    "+test=reset_sweep",
-   "+test=port_reset"
+   "+test=port_reset",
+   "+test=test_clocks +timeout_us=20"
   ],
   "instance": "dut.u_port0"
  },

@@ -68,7 +68,7 @@
   },
   {
    "port": "scanclk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -133,7 +133,8 @@
    "+test=reset_min",
    "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
    "+test=reset_sweep",
-   "+test=port_reset"
+   "+test=port_reset",
+   "+test=test_clocks +timeout_us=20"
   ]
  },
  "spec": "doc/interface.rst",

@@ -482,6 +482,12 @@ the west edge of the top and on each partition's north edge. ``test_mode`` and
 (``scan_in[7:0]``, ``scan_out[7:0]``). The top has 34: chains 0 and 1 are its
 own, and chain ``2 + 8*n + k`` is chain ``k`` of partition ``n``.
 
+With ``test_mode`` at 1, every clock tree of the unit takes ``scanclk`` in
+place of its functional clock (``cclk``, ``hclk`` and ``rclk`` at the top, and
+``rxclk`` in each partition). With ``scan_en`` at 0 the logic then runs on
+``scanclk``, and since ``cclk`` and ``hclk`` take the same edges, ``FLITS``
+counts each compared flit twice.
+
 Resets
 ------
 

@@ -19,7 +19,7 @@ unless a row names another run.
 Bench runs
 ----------
 
-The bench has eleven runs, listed in ``tb/runs.txt``. Each run ends with
+The bench has twelve runs, listed in ``tb/runs.txt``. Each run ends with
 BENCH PASS or BENCH FAIL.
 
 .. list-table::

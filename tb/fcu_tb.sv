@@ -10,6 +10,7 @@ module fcu_tb;
   int seed;
   real cclk_ns;
   real rclk_ns;
+  real scanclk_ns;
   int timeout_us;
   int errors = 0;
   int error_limit = 5;
@@ -18,6 +19,7 @@ module fcu_tb;
   logic cclk = 0;
   logic rclk = 0;
   logic scanclk = 0;
+  logic test_mode = 0;
   logic [3:0] rxclk = '0;
   logic cclk_rst_n = 0;
   logic rclk_rst_n = 0;
@@ -126,14 +128,21 @@ module fcu_tb;
     .seq_pass   (seq_pass),
     .seq_fail   (seq_fail),
     .scanclk    (scanclk),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    ('0),
     .scan_out   (scan_out)
   );
 
+  // In test mode the partners run on scanclk, as the design's trees do
+  logic [3:0] link_clock;
+  logic host_clock;
+
+  assign link_clock = test_mode ? {4{scanclk}} : rxclk;
+  assign host_clock = test_mode ? scanclk : rclk;
+
   fcu_tb_link #(.PORT(0)) u_link0 (
-    .rxclk     (rxclk[0]),
+    .rxclk     (link_clock[0]),
     .rst_pin_n (rx_rst_n[0] && cclk_rst_n),
     .rx_valid  (rx_valid[0]),
     .rx_start  (rx_start[0]),
@@ -145,7 +154,7 @@ module fcu_tb;
   );
 
   fcu_tb_link #(.PORT(1)) u_link1 (
-    .rxclk     (rxclk[1]),
+    .rxclk     (link_clock[1]),
     .rst_pin_n (rx_rst_n[1] && cclk_rst_n),
     .rx_valid  (rx_valid[1]),
     .rx_start  (rx_start[1]),
@@ -157,7 +166,7 @@ module fcu_tb;
   );
 
   fcu_tb_link #(.PORT(2)) u_link2 (
-    .rxclk     (rxclk[2]),
+    .rxclk     (link_clock[2]),
     .rst_pin_n (rx_rst_n[2] && cclk_rst_n),
     .rx_valid  (rx_valid[2]),
     .rx_start  (rx_start[2]),
@@ -169,7 +178,7 @@ module fcu_tb;
   );
 
   fcu_tb_link #(.PORT(3)) u_link3 (
-    .rxclk     (rxclk[3]),
+    .rxclk     (link_clock[3]),
     .rst_pin_n (rx_rst_n[3] && cclk_rst_n),
     .rx_valid  (rx_valid[3]),
     .rx_start  (rx_start[3]),
@@ -181,7 +190,7 @@ module fcu_tb;
   );
 
   fcu_tb_host u_host (
-    .rclk      (rclk),
+    .rclk      (host_clock),
     .rst_pin_n (rclk_rst_n && cclk_rst_n),
     .reg_req   (reg_req),
     .reg_write (reg_write),
@@ -192,6 +201,10 @@ module fcu_tb;
   );
 
   // Clock generators
+  //
+  // In test mode the functional clocks stop high rather than low. A test
+  // multiplexer that kept its functional input would then pass no scanclk
+  // edge at all, where a low input would let them through the AND-OR gate.
   int cclk_high_ps;
   int cclk_low_ps;
 
@@ -199,7 +212,7 @@ module fcu_tb;
     #0.001;
     forever begin
       #(cclk_high_ps * 1ps) cclk = 1;
-      #(cclk_low_ps * 1ps) cclk = 0;
+      #(cclk_low_ps * 1ps) cclk = test_mode;
     end
   end
 
@@ -207,7 +220,7 @@ module fcu_tb;
     initial begin
       #(rxclk_phase[p]);
       forever begin
-        #(rxclk_ns[p] / 2.0) rxclk[p] = ~rxclk[p];
+        #(rxclk_ns[p] / 2.0) rxclk[p] = ~rxclk[p] || test_mode;
       end
     end
   end
@@ -215,7 +228,7 @@ module fcu_tb;
   initial begin
     #3.3;
     forever begin
-      #(rclk_ns / 2.0) rclk = ~rclk;
+      #(rclk_ns / 2.0) rclk = ~rclk || test_mode;
     end
   end
 
@@ -255,7 +268,7 @@ module fcu_tb;
     $finish;
   endtask
 
-  always @(posedge rclk) begin
+  always @(posedge host_clock) begin
     if (total_errors() >= error_limit) begin
       $display("stopping after %0d errors", total_errors());
       finish_run();
@@ -730,6 +743,7 @@ module fcu_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", cclk_ns)) cclk_ns = 0.6667;
     if (!$value$plusargs("rclk_ns=%f", rclk_ns)) rclk_ns = 2.5;
+    if (!$value$plusargs("scanclk_ns=%f", scanclk_ns)) scanclk_ns = 10.0;
     if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 2000;
     cclk_high_ps = int'(cclk_ns * 500.0);
     cclk_low_ps = int'(cclk_ns * 1000.0) - cclk_high_ps;
@@ -767,6 +781,7 @@ module fcu_tb;
       "reset_min": run_reset_min();
       "reset_sweep": run_reset_sweep();
       "port_reset": run_port_reset();
+      "test_clocks": run_test_clocks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1432,3 +1432,51 @@
     settle();
     check_counters();
   endtask
+
+  // Run: test mode, with every tree on scanclk and the functional clocks stopped
+  //
+  // Two flits on each port must be acknowledged, which only the port's rxclk
+  // tree can do. The register port (rclk), the register file (hclk) and the
+  // counters behind the drain and compare (cclk) then have to count them.
+  // Waits are counted in cycles, so that a dead tree fails instead of hanging.
+  task automatic run_test_clocks();
+    int count;
+    logic [31:0] flits;
+    test_mode = 1;
+    fork
+      forever #(scanclk_ns / 2.0) scanclk = !scanclk;
+    join_none
+    power_up();
+
+    reg_write_word(REG_OFFSET + 16'd12, 32'h2A);
+    reg_expect("OFFSET3 on scanclk", REG_OFFSET + 16'd12, 32'h2A);
+    @(posedge scanclk);
+    seq_run <= 1'b1;
+    set_site_enable(4'hF);
+    clear_counters();
+
+    count = 2;
+    fork
+      for (int k = 0; k < count; k++) link_send(0, flit_of(0, k), FAULT_NONE, 0, 0);
+      for (int k = 0; k < count; k++) link_send(1, flit_of(1, k), FAULT_NONE, 0, 0);
+      for (int k = 0; k < count; k++) link_send(2, flit_of(2, k), FAULT_NONE, 0, 0);
+      for (int k = 0; k < count; k++) link_send(3, flit_of(3, k), FAULT_NONE, 0, 0);
+    join
+    for (int p = 0; p < 4; p++) begin
+      link_idle(p, 1);
+    end
+    link_idle(0, 30);
+    for (int p = 0; p < 4; p++) begin
+      if (link_last_ack(p) != count - 1) begin
+        fail($sformatf("port %0d: last ACK %0d in test mode, expected %0d", p, link_last_ack(p), count - 1));
+      end
+    end
+
+    // hclk takes every scanclk edge, so it sees each flit's two-cycle
+    // transfer window twice and FLITS counts every flit twice
+    settle();
+    for (int s = 0; s < 4; s++) begin
+      reg_read_word(REG_FLITS + 16'(4 * s), flits);
+      check_equal($sformatf("FLITS%0d in test mode", s), flits, 2 * count);
+    end
+  endtask
