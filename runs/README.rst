@@ -979,6 +979,96 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - f01
+     - db4bc5e
+     - fcu_top
+     - sign-off's function checks (lock, design, bench, coverage, mutants) at four threads, in a folder of its own
+     - passes: bench 20 of 20 items, lines and branches 100%, mutants 27 of 30 and 18 of 20; new survivor 108 (map_done_next inverted as map_row's load condition), which cannot show at the ports
+     -
+     -
+     -
+     -
+     -
+   * - f02
+     - db4bc5e
+     - fcu_port
+     - as f01
+     - fails on the whole mutant draw, 25 of 30 against 26: mutant 3, set aside in s21, now survives; 16 of 20 in control logic, bench 17 of 17 items, lines and branches 100%
+     -
+     -
+     -
+     -
+     -
+   * - x01
+     - db4bc5e
+     - fcu_top
+     - four-state reset check (make xcheck)
+     - passes
+     -
+     -
+     -
+     -
+     -
+   * - m06a
+     - db4bc5e, with transfer_enable from map_done (one cycle late)
+     - fcu_top
+     - sign-off's bench alone on a broken copy
+     - 0 of 11 runs pass; log records that match no failing flit or hold another flit's map
+     -
+     -
+     -
+     -
+     -
+   * - m06b
+     - db4bc5e, with load_data from a rising-edge copy of capture (one cycle late)
+     - fcu_top
+     - as m06a
+     - 0 of 11 runs pass; pattern rows written with the previous part, so clean flits fail
+     -
+     -
+     -
+     -
+     -
+   * - m06c
+     - db4bc5e, with transfer_enable from the last beat's read (one cycle early)
+     - fcu_top
+     - as m06a
+     - 0 of 11 runs pass; log records with the previous flit's last segment, sequence and row
+     -
+     -
+     -
+     -
+     -
+   * - m06d
+     - db4bc5e, with load_data from capture's next state (one cycle early)
+     - fcu_top
+     - as m06a
+     - 0 of 11 runs pass, each stopped by data_copy_multicycle in u_port0
+     -
+     -
+     -
+     -
+     -
+   * - m06e
+     - db4bc5e, with f01's mutant 108 by hand
+     - fcu_top
+     - sign-off's bench alone on a changed copy
+     - 11 of 11 runs pass
+     -
+     -
+     -
+     -
+     -
+   * - m06f
+     - db4bc5e, with f02's mutant 3 by hand
+     - fcu_top
+     - as m06e
+     - 11 of 11 runs pass
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -1003,7 +1093,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``rc8_release_candidate.rst`` (rc8, k01, c11, c12),
 ``cp01_partition_clock_probe.rst`` (cp01, p02),
 ``cp02_partition_clock_eco.rst`` (cp02, e04 to e07, t04, rc9, s16, s17, k02, pl01, c15 to c18),
-``rc10_copies_and_leaves.rst`` (s18, dc01, rc10, s19 to s22, pl02, k03, gs01, m05, c19, c20, lk01).
+``rc10_copies_and_leaves.rst`` (s18, dc01, rc10, s19 to s22, pl02, k03, gs01, m05, c19, c20, lk01),
+``m06_enable_registers.rst`` (f01, f02, x01, m06a to m06f).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
