@@ -1069,6 +1069,216 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - hc01
+     - rc10's layouts
+     - both
+     - probe: every half-cycle setup class of the partition at SS in func, flat and alone
+     - 32 classes, 11 under +20 ps flat; only map_done into the transfer gate's enable fails (-24.5 ps); rising-to-falling cclk loses 39 ps flat, falling cclk into hclk 96 ps
+     -
+     -
+     -
+     -
+     -
+   * - fl01
+     - d714e67 on rc10's layouts
+     - flat
+     - the flat checks with the annotation judged
+     - 19,678 unannotated drivers, none on a wired net; timing as k03
+     -
+     -
+     -
+     -
+     -
+   * - fl02
+     - d714e67 on rc10's layouts
+     - flat
+     - the flat check with u_port2's SPEF left out
+     - fails: 45,107 unannotated drivers on wired nets, all in u_port2
+     -
+     -
+     -
+     -
+     -
+   * - rx01
+     - rc10's layouts
+     - both
+     - probe: the layout tool's extraction against sign-off's
+     - +5.66% capacitance in the partition, +10.1% at the top; OpenROAD's extraction gives sign-off's SPEF exactly
+     -
+     -
+     -
+     -
+     -
+   * - pw01
+     - db4bc5e's bench on rc10's layouts
+     - both
+     - sign-off's power and IR checks in the line-rate window
+     - partition 220.5 mW, IR 1.11%; top 775.7 mW (partitions at s21's 190 mW), IR 0.43%
+     -
+     -
+     -
+     -
+     -
+   * - pw03
+     - as pw01
+     - fcu_top
+     - as pw01, the partitions at pw01's 220.5 mW
+     - 897.7 mW for the unit, IR 0.43%
+     -
+     -
+     -
+     -
+     -
+   * - q01
+     - c4460a1 on rc10's routed partition
+     - fcu_port
+     - the ECO stage by query
+     - tree 298.2 ps, lag 16.8 to 38.0 / 14.6 to 31.3 / 6.7 to 34.6 ps, every target met
+     -
+     -
+     -
+     -
+     -
+   * - q02
+     - c4460a1 on rc10's routed top
+     - fcu_top
+     - as q01
+     - pin lags in their windows, flat lag 9.1 to 32.2 / 3.0 to 29.3 / -3.3 to 32.4 ps (FF open)
+     -
+     -
+     -
+     -
+     -
+   * - q03
+     - c4460a1 on b01's routed partition
+     - fcu_port
+     - as q01
+     - fails: tree 327.0 ps, least lag -2.4 / -0.7 / -1.0 ps
+     -
+     -
+     -
+     -
+     -
+   * - b01
+     - db4bc5e
+     - both
+     - the new RTL to GDS without the partition's ECO, flat checks
+     - tree 333.5 ps, partition lag -8.2 to 9.6 ps at SS; flat func setup at SS -36.1 ps (cclk) and -20.0 ps (hclk)
+     -
+     -
+     -
+     -
+     -
+   * - tx1
+     - 2b08e19, three root delay cells
+     - fcu_port
+     - tree and route, ECO stage
+     - tree 315.4 ps and lag 10.6 to 32.9 ps before the ECO, no router violation; the ECO misses the tree by 0.7 ps
+     -
+     -
+     -
+     -
+     -
+   * - tx2
+     - 2b08e19, CTS_BUF_LIST of BUFx6f, BUFx10, BUFx12f
+     - fcu_port
+     - as tx1
+     - the ECO meets every target, but the route leaves 67 violations on M5 and M6 near x = 160 um
+     -
+     -
+     -
+     -
+     -
+   * - tx3
+     - tx1 and tx2 together
+     - fcu_port
+     - as tx1
+     - 70 router violations, the ECO misses the most lag at FF by 0.1 ps
+     -
+     -
+     -
+     -
+     -
+   * - tx4
+     - tx1 with the ECO roles of 5159bef
+     - both
+     - partition ECO, top, top ECO, flat checks
+     - partition tree 296.6 ps, lag 17.3 to 36.0 / 12.6 to 29.2 / 8.9 to 28.9 ps; top hand-over lag +33.4 / +13.4 / +2.4 ps; flat func setup at SS -11.1 ps on 27 endpoints (fail map into transfer_data) and -0.1 ps (hclk)
+     -
+     -
+     -
+     -
+     -
+   * - tx4b
+     - tx4 with SLVT fail-map and transfer registers
+     - fcu_port
+     - partition ECO
+     - fails: shift hold at FF 3.5 ps at a segment's scan input (keeps 5)
+     -
+     -
+     -
+     -
+     -
+   * - tx4c
+     - tx4 with LVT fail-map and transfer registers
+     - both
+     - partition ECO, flat check on tx4's top
+     - cclk flat setup at SS +4.8 ps; hclk -20.6 ps on 10 endpoints (transfer_failing into the FIFO count)
+     -
+     -
+     -
+     -
+     -
+   * - tx4d
+     - tx4c with SLVT transfer registers
+     - both
+     - as tx4c
+     - flat func setup at SS: cclk +4.8 ps, hclk -3.3 ps on 2 endpoints (transfer_failing into count[1], core_rst_fall into part_valid, both in u_port1); every other clock, mode and corner passes
+     -
+     -
+     -
+     -
+     -
+   * - f03
+     - 8bc7f05's bench on db4bc5e's RTL
+     - fcu_port
+     - bench, coverage and mutants with the test-mode run
+     - 26 of 30 and 16 of 20; mutant 18 caught by test_clocks
+     -
+     -
+     -
+     -
+     -
+   * - m07
+     - a copy with the rxclk multiplexer's select stuck at 0
+     - fcu_top
+     - the test-mode run
+     - fails: no ACK on any port in test mode, FLITS reads 0
+     -
+     -
+     -
+     -
+     -
+   * - f05
+     - 8bc7f05
+     - both
+     - sign-off's design, bench, coverage and mutant checks
+     - pass: top 28 of 30 and 18 of 20, partition 26 of 30 and 16 of 20, all runs 34.9 s
+     -
+     -
+     -
+     -
+     -
+   * - gs02
+     - 8bc7f05's bench on tx4's netlists
+     - both
+     - sign-off's gate-level simulation
+     - the test-mode run passes on both netlists at every start state
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which

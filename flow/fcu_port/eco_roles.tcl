@@ -37,6 +37,15 @@ lappend ::eco_targets {lag_least SS func holds 13} {lag_least TT func holds 9} {
 # - The write data copies stay SLVT. Flat at SS their half-cycle paths into
 #   the memories' wd_in failed by up to 24 ps with RVT copies (probe dc01);
 #   SLVT keeps their outline and clock pins.
+# - The launches of the record's half-cycle paths are faster too: the fail
+#   map (segments, row, sequence number, the last segment's flags) into the
+#   falling-edge transfer registers in LVT, and the transfer registers into
+#   the hclk counters and FIFO in SLVT. Flat timing gives a rising-to-falling
+#   cclk path 39 ps less than the partition alone and a falling cclk edge
+#   into hclk 96 ps less (probe hc01); on run tx4's layout, with RVT
+#   launches, the segments missed flat setup at SS by up to 11.1 ps on 27
+#   endpoints. SLVT segments cut the scan shift hold at FF between them to
+#   3.5 ps (run tx4b); LVT keeps 10.1 ps.
 # - The memories' cclk buffers and the buffer above them set the cclk tree,
 #   the pattern memories' and the window memories' read clocks alike. Most
 #   cells on those paths are SLVT already, so only a larger cell makes them
@@ -56,6 +65,12 @@ lappend ::eco_targets {lag_least SS func holds 13} {lag_least TT func holds 9} {
 #   corner, as measured on the layout at hand.
 set ::eco_roles {
   {fixed "write data copies" {registers u_pattern.u_writer.g_row[*].data_copy*} SL}
+  {fixed "fail map segments" {registers u_compare.g_segment[*].segment*} L}
+  {fixed "fail map row" {registers u_compare.map_row*} L}
+  {fixed "fail map sequence number" {registers u_compare.map_seq*} L}
+  {fixed "last segment's fail flags" {registers u_compare.g_segment[*].g_last.group_failed*} L}
+  {fixed "transfer registers, failing" {registers u_record.transfer_failing*} SL}
+  {fixed "transfer registers, counted" {registers u_record.transfer_counted*} SL}
   {search "pattern memory clock buffers" {sink u_pattern.g_part[*].u_ram.u_macro clk 2} {R L SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}}
   {search "leaves beside the pattern memories" {beside_sink u_pattern.g_part[*].u_ram.u_macro clk} {R L SL}}
   {search "window memory read clock buffers" {sink u_window.g_col[*].g_bank[*].u_ram.u_macro rclk 2} {R L SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}}
