@@ -28,8 +28,10 @@ BENCH PASS or BENCH FAIL.
    * - Run
      - What it covers
    * - ``workload``
-     - line rate on all four ports with replays, the power activity and the
-       ``cclk_per_flit`` and ``lanes`` figures
+     - line rate on all four ports with replays, the ``cclk_per_flit`` and
+       ``lanes`` figures, and a closing window of 2,000 flits back to back on
+       every port whose activity gives the signed-off power (between the
+       figures ``line_rate_from_ns`` and ``line_rate_to_ns``)
    * - ``replay``
      - back-to-back flits, out-of-order replays and idles with random
        ``ack_ready`` (review case R1)
@@ -53,6 +55,9 @@ BENCH PASS or BENCH FAIL.
      - a reset started in each cycle of a transfer between clocks (R4, S3)
    * - ``port_reset``
      - a port reset with acknowledged flits still in the window (S1)
+   * - ``test_clocks``
+     - ``test_mode`` at 1 with the functional clocks held: the register
+       port, an ACK on every port and the flit counters run on ``scanclk``
 
 The link partner also fails a run when a request is taken after a reset
 and before a whole flit has been sent since the pin rose (run m02). The
@@ -203,9 +208,12 @@ show at the ports under the specification.
        ``rxclk`` cycles after the pin falls. The ``cclk`` side is in reset
        within three ``cclk`` cycles, so it never samples the jump.
    * - fcu_port
-     - ``rxclk`` test multiplexer's select
-     - It matters in shift mode only. The bench holds ``test_mode`` at 0, as
-       in functional use.
+     - the last fail-map segment's gate enabled at ``compare_beat == beat``
+       alone, without ``compare_valid``
+     - The segment then loads outside a flit as well, where nothing reads
+       it; the next flit's last beat loads it again before the transfer.
+       Sign-off set it aside as equivalent in run s21, but its proof did not
+       end in time on the RTL of ``db4bc5e`` (run f02).
    * - fcu_port
      - capture's beat count stuck at 1
      - With two beats a flit the count is 1 whenever a flit is open.
@@ -244,12 +252,15 @@ show at the ports under the specification.
        reads them after either edge, so only timing changes, which a
        zero-delay simulation does not model.
 
-Note that the last reason was written for the transfer gate enabled by
-``map_done``. Commit ``db4bc5e`` enables it from the falling-edge register
-``transfer_enable`` and moves the copies' gate enable ``load_data`` to the
-falling edge, so the survivors in the record builder and the pattern writer
-must be read again from the draw of the release run: (to be filled from the
-release run).
+The record builder's inverted clock was caught in run f01 (by the
+port_reset run), once the transfer gate took its enable from
+``transfer_enable``. The run test_clocks (commit ``8bc7f05``) holds
+``test_mode`` at 1 and catches the partition's ``rxclk`` test multiplexer's
+select, which survived every draw before (run f03); a copy with that select
+stuck fails it (m07). The top's draw of ``db4bc5e`` left one new survivor:
+``map_done_next`` inverted as the load condition of ``map_row``, which only
+changes ``map_row`` outside the cycle in which the transfer register reads
+it, because a flit's two beats are read back to back (run m06e).
 
 Known weaknesses
 ----------------
