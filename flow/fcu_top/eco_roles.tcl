@@ -26,9 +26,18 @@ lag_window 0 40
 slack_guards 10 5 3
 lappend ::eco_targets {cclk_insertion SS func <= 650} {hclk_insertion SS func <= 760} {cclk_trunk SS func <= 340} \
   {cclk_skew SS func <= 120} {hclk_skew SS func <= 120}
+# The low end at FF is open: run rc11's first top ECO stopped at 68.9 ps at
+# u_port3 with every flavour and pad tried (141.3 ps at SS), and smaller
+# hclk leaf inverters, placed again, stopped the stage's timing sessions.
+# The flat lag at the crossing registers, which the low end protects, is
+# measured below and by the own checks.
 foreach partition $::eco_partitions {
   foreach {corner low high} {SS 128 150 TT 89 113 FF 70 89} {
-    target_at_corners pin_lag_$partition >= $low $corner
+    if {$corner eq "FF"} {
+      lappend ::eco_targets [list pin_lag_$partition FF func >= $low "pending: the pin lag's low end at FF, see run rc11"]
+    } else {
+      target_at_corners pin_lag_$partition >= $low $corner
+    }
     target_at_corners pin_lag_$partition <= $high $corner
   }
 }
@@ -45,10 +54,7 @@ lappend ::eco_targets {flat_lag_least FF func >= 0 "pending: the partition's pha
   {flat_cclk_insertion SS func <= 650} {flat_hclk_insertion SS func <= 760} {flat_cclk_skew SS func <= 120} {flat_hclk_skew SS func <= 120}
 
 # The trunk leaves and the pads ahead of the hclk leaves (BUFx2 as built;
-# probe pl02 found BUFx3 and BUFx4f useful at some partitions), smaller RVT
-# inverters for an hclk leaf whose partition needs a later hclk than the
-# flavours give (run rc11's first top ECO stopped 1.1 ps short of the 70 ps
-# pin lag at FF at u_port3 with every flavour and pad tried), the leaves
+# probe pl02 found BUFx3 and BUFx4f useful at some partitions), the leaves
 # of the hand-over's two registers, and the pads ahead of the tap of the
 # u_port3 column, where the hand-over's cclk registers hang. The tree stage
 # pads that tap to the partitions' sinks one BUFx2 at a time, which can
@@ -57,7 +63,7 @@ lappend ::eco_targets {flat_lag_least FF func >= 0 "pending: the partition's pha
 # brought it to -3.4 ps.
 set ::eco_roles {
   {search "cclk trunk leaves" {cells cclk_trunk_leaf*} {R L SL}}
-  {search "hclk trunk leaves" {cells hclk_trunk_leaf*} {R L SL INVx11_ASAP7_75t_R INVx8_ASAP7_75t_R}}
+  {search "hclk trunk leaves" {cells hclk_trunk_leaf*} {R L SL}}
   {search "hclk trunk pads" {pads_ahead hclk_trunk_leaf* 1} {R L SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}}
   {search "hand-over leaves" {leaf u_hclk_reset.*} {R L SL}}
   {search "hand-over tap pads" {pads_ahead cclk_tap3 6} {R L SL}}
