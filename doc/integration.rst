@@ -30,7 +30,11 @@ rebuilt the top against the partition's new views. Run rc10 (commit
 ``df5a32d``, sign-off runs s21 and s22, own checks k03) made the partition's
 write data copies SLVT and built the top again against the views that
 followed, with its ECO table timed again; the clock, lag and timing
-figures below are rc10's. The power grid's sum comes from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
+figures below are rc10's unless they name run rc11. Release 1.5 (run
+rc11: commit ``d70b789``, sign-off runs s23 and s24, own checks k04)
+changed the RTL once, rebuilt both levels from an empty folder and retimed
+both clock trees with the ECO stage by query. The power grid's sum comes
+from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
 interface", and the floorplan and budgets behind these notes are derived in
 "Sirente-FCU plan" and "Timing constraints".
 
@@ -181,16 +185,15 @@ sequencer as ``seq_hclk``. Each PHY clock enters its partition directly.
    * - ``cclk``
      - 1.5 GHz
      - 650 ps, pin to sink
-     - 644.8 ps flat (s09), of which 316.4 to 340.2 ps from the pin to the
-       partition pins
+     - 616.1 ps flat (rc11, k04)
    * - ``hclk`` (internal, from ``cclk``)
      - 750 MHz
      - 760 ps, ``cclk`` pin to sink
-     - 662.6 ps flat (s09), 521.0 ps at TT and 459.1 ps at FF
+     - 633.9 ps flat (rc11, k04), 508.0 ps at TT
    * - ``rxclk0`` to ``rxclk3``
      - 1.0 GHz
      - 380 ps from the partition pin
-     - 274.9 ps flat (s09)
+     - 261.3 ps flat (rc11, k04)
    * - ``rclk``
      - 100 MHz
      -
@@ -211,10 +214,9 @@ below. The crossing registers between the two clocks then see ``hclk`` 0 to
 40 ps after ``cclk``. The lag comes from the top's divider, its test
 multiplexer and a trim of lightly loaded gates beside them, so that it scales
 from corner to corner as the partition's tree difference does. The measured
-figures are from a timing session of rc10's routed top after its ECO stage,
-with the parasitics of its sign-off run s20 and the partition views of s19,
-from the late arrivals of both clocks; probe pl02 read the same figures from
-an extraction of its own.
+figures are from rc11's top ECO stage, which times the routed top at each
+corner with sign-off's extraction rules and the partition views of s23
+(``build/fcu_top/eco_report.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -229,35 +231,36 @@ an extraction of its own.
    * - SS
      - 128 to 150
      - 139
-     - 144.8
-     - 141.7
-     - 149.3
-     - 146.2
+     - 140.8
+     - 132.6
+     - 140.5
+     - 141.3
    * - TT
      - 89 to 113
      - 101
-     - 102.0
-     - 105.7
-     - 104.8
-     - 102.1
+     - 99.8
+     - 99.2
+     - 96.2
+     - 95.7
    * - FF
      - 70 to 89
      - 79
-     - 80.0
-     - 84.6
-     - 82.2
-     - 79.1
+     - 77.2
+     - 79.2
+     - 71.6
+     - 68.9
 
-Every figure is inside its window. The top built again against the
-partition's new views (rc10) moved the pin lags by up to 8 ps, and the
-top's ECO table was timed again on it (probe pl02). A change before routing
-moves the routed trunks by up to 12 ps at a pin (run l01), so the last trim
-is the ECO stage on the routed top. At the crossing registers the lag is
-+9.1 to 31.8 ps at SS, +1.9 to 30.1 ps at TT and -1.2 to 33.7 ps at FF,
-flat (k03), which is open at FF: the low end is ``u_port3``'s phase sample.
-Inside the partition alone, at the pin lag its constraints assume, the lag
-is 19.1 to 37.9 / 11.9 to 34.5 / 6.8 to 36.4 ps at SS / TT / FF (k03);
-flat timing reads the same pairs 7.6 to 16.4 ps lower (probe cp02). The partitions' constraints carry, beyond
+Every figure is inside its window but ``u_port3``'s at FF, 1.1 ps short,
+which the ECO stage could not close with the flavours of its trunk leaves
+and pad (an open item). A change before routing moves the routed trunks by
+up to 12 ps at a pin (run l01), so the last trim is the ECO stage on the
+routed top. At the crossing registers the lag is +2.1 to 30.7 ps at SS,
++0.2 to 22.7 ps at TT and -5.0 to 25.0 ps at FF, flat (k04), which is open
+at FF: the low end is ``u_port3``'s ``part_addr[1]`` against
+``g_part[6].part_addr[1]``. Inside the partition alone, at the pin lag its
+constraints assume, the lag is 13.1 to 35.7 / 11.0 to 28.0 / 10.1 to
+28.2 ps at SS / TT / FF (k04); flat timing reads the same pairs 8 to 16 ps
+lower (probe cp02). The partitions' constraints carry, beyond
 the lag, the early-late spread of the two trunks at their pins, for hold and
 for setup from ``hclk`` to ``cclk`` ("Timing constraints", section
 "Clocks"). A chip that rebuilds or retimes the trunks must measure that
@@ -304,18 +307,31 @@ from its grid above, and never connects to a partition directly.
    * - Figure
      - Value
      - Run
-   * - power of one partition, workload at TT
-     - 190.0 mW, 271 mA at 0.7 V
-     - s08
-   * - power of the whole top, workload at TT
+   * - power of one partition at line rate, TT
+     - 221.5 mW, 316 mA at 0.7 V
+     - s23
+   * - power of one partition over the whole workload run (mostly idle)
+     - 190.0 mW
+     - s21
+   * - power of the whole unit at line rate, TT
+     - not read: s24 had not written its figures at landing
+     - s24
+   * - power of the whole unit over the whole workload run
      - 775.4 mW, about 1.11 A at 0.7 V
-     - s09
-   * - static IR drop inside a partition
-     - 1.09% (7.6 mV, limit 1.5%)
-     - s08
-   * - static IR drop of the top
-     - 0.42% (2.9 mV, limit 1.5%)
-     - s09
+     - s22
+   * - static IR drop inside a partition, at line rate
+     - 1.11% (7.8 mV, limit 1.5%)
+     - s23
+   * - static IR drop of the top, at line rate
+     - 0.42% (2.97 mV, limit 1.5%)
+     - s24
+
+Line rate is the closing window of the workload run: 2,000 flits back to
+back on all four ports, one every three ``cclk`` cycles, with one flit in 64
+failing into the log. Of a partition's 221.5 mW, 186.4 mW is its memories',
+each counted at its Liberty power plus the specification's figure (about
+8.5 mW a window memory and 6.2 mW a pattern memory), which hardly follow
+traffic, so idle and line rate differ by the standard cells' 35 mW.
 
 The 3% static drop of the specification is shared between the levels,
 because their drops add: 1.5% in each partition and 1.5% at the top, counted
@@ -536,19 +552,20 @@ Open items
      - Status
    * - the top's parasitics and port-buffer checks
      - 4,176 nets and 4,196 pins on the abutted PHY and partition pins
-     - s09, s15
+     - s24
      - open; the sign-off command cannot judge pins that lie on a hardened
        block's pins, and the project's abutment check holds each to one pin
-   * - flat setup at SS, the ``cclk`` half-cycle path into the record
-       transfer gate's enable
-     - -24.5 ps, 4 endpoints
-     - rc10
-     - open; +16.1 ps in the partition alone (attempts rc4, h01, h02, dc01)
+   * - flat setup at SS, the 2.0 ns path delay from ``scan_in[31]`` to its
+       first scan flop in ``u_port3``
+     - -0.2 ps, 1 endpoint
+     - rc11 (k04)
+     - open; a path that only scan shift uses; every ``cclk`` and ``hclk``
+       path passes
    * - ``hclk`` lag at the crossing registers
-     - +9.1 to 31.8 ps at SS, -1.2 to 33.7 ps at FF (0 to 40)
-     - rc10
-     - open at FF; inside its window in the partition alone (k03)
+     - +2.1 to 30.7 ps at SS, -5.0 to 25.0 ps at FF (0 to 40)
+     - rc11 (k04)
+     - open at FF; u_port3's pin lag at FF is 68.9 ps against 70
    * - sign-off of both levels
-     - partition SIGNOFF PASS, top SIGNOFF OPEN
-     - s08, s09; s12, s13; s14, s15; s16, s17; s21, s22
+     - partition SIGNOFF PASS, top not finished at landing
+     - s23, s24
      - not signed off

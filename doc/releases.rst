@@ -18,54 +18,73 @@ run.
 Release 1.5
 -----------
 
-Release 1.5 is in preparation. It will be the design at commit (to be
-filled from the release run), with its figures from run (to be filled from
-the release run). Against release 1.4 it changes the RTL once (commit
-``db4bc5e``, see "RTL freeze" below):
+Release 1.5 is the design at commit ``d70b789``, with its figures from run
+rc11 (sign-off runs s23 of the partition and s24 of the top, own checks
+k04, reset check x02). Against release 1.4 it changes:
 
-- The record transfer gate's enable now comes from a falling-edge register,
+- The RTL, once (commit ``db4bc5e``, see "RTL freeze" below). The record
+  transfer gate takes its enable from a falling-edge register,
   ``u_record.transfer_enable``, loaded from ``map_done_next``, the
-  compare's next state of ``map_done``.
-- The write data copies' gate enable ``load_data`` in the pattern writer is
-  now a falling-edge register, loaded from ``capture``.
-
-No half-cycle path now ends at a clock-gate enable, so each gate's enable
-has a whole ``cclk`` cycle. The registers behind both gates load at the same
-edges as before, and the multicycle from ``part_data`` into the copies and
-its assertion ``data_copy_multicycle`` stay as they were. The change was
-called for by the row ``fcu_top_flat_timing`` of run rc10 (own checks k03:
-flat func setup at SS -24.5 ps on 4 endpoints, ``u_compare.map_done`` into
-the record transfer gate's enable).
+  compare's next state of ``map_done``, and the write data copies' gate
+  enable ``load_data`` is a falling-edge register loaded from ``capture``.
+  No half-cycle path ends at a clock-gate enable, and the registers behind
+  both gates load at the same edges as before.
+- The clock ECO stage of both levels finds its cells by role and picks
+  their flavours from what it measures at SS, TT and FF, with a report of
+  its choices (``build/LEVEL/eco_report.txt``); the hand tables are gone.
+- The flow's timing reports, the partition views and the ECO stage extract
+  the layout as sign-off does (probe rx01).
+- The partition's tree has three delay cells at the ``cclk`` root instead
+  of four, and the record's half-cycle launches are faster cells (the fail
+  map in LVT, the transfer registers in SLVT) (runs tx1 to tx4d).
+- Power and IR drop are signed off in a line-rate window at the end of the
+  workload run.
+- The bench has a twelfth run, ``test_clocks``, in test mode.
+- Flat timing fails on any unannotated driver of a wired net.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.4 (rc10)
-     - Release 1.5
+     - Release 1.5 (rc11)
    * - partition verdict, setup, hold
      - SIGNOFF PASS, +19.0 ps, +7.0 ps (s21)
-     - (to be filled from the release run)
+     - SIGNOFF PASS, +15.0 ps, +10.1 ps (s23)
    * - top verdict, setup, hold
      - SIGNOFF OPEN, +20.3 ps, +3.5 ps (s22)
-     - (to be filled from the release run)
-   * - flat func setup at SS
+     - not finished at landing, +0.9 ps (func SS), +3.7 ps (shift FF) (s24)
+   * - power and IR drop
+     - 190.0 mW and 1.09%, 775.4 mW and 0.43%, whole-run averages (s21, s22)
+     - 221.5 mW and 1.11%, not read and 0.42%, at line rate (s23, s24)
+   * - flat ``func`` setup at SS
      - -24.5 ps on 4 endpoints (k03)
-     - (to be filled from the release run)
+     - ``cclk`` +1.1 ps, ``hclk`` +4.6 ps; one scan-input path delay at
+       -0.2 ps (k04)
    * - ``hclk`` lag at the crossing registers, flat, SS / TT / FF
      - +9.1 to 31.8 / +1.9 to 30.1 / -1.2 to 33.7 ps (k03)
-     - (to be filled from the release run)
-   * - ``hclk`` lag at the partition pins at SS
-     - 144.8 / 141.7 / 149.3 / 146.2 ps (k03)
-     - (to be filled from the release run)
-   * - bench, gate-level simulation, mutants
-     - pass, 22 of 22, 26 of 30 and 27 of 30 (s21, s22)
-     - (to be filled from the release run)
-   * - four-state reset check, landing checks
-     - pass (rc10), 9 of 9 (c19)
-     - (to be filled from the release run)
+     - +2.1 to 30.7 / +0.2 to 22.7 / -5.0 to 25.0 ps (k04)
+   * - ``hclk`` lag at the partition pins, SS and FF
+     - 141.7 to 149.3 ps, 79.1 to 84.6 ps
+     - 132.6 to 141.3 ps, 68.9 to 79.2 ps (top ECO stage of rc11)
+   * - mutants, partition and top
+     - 26 of 30 and 16 of 20, 27 of 30 and 18 of 20 (s21, s22)
+     - 26 of 30 and 16 of 20 (s23), running at landing (s24)
+   * - gate-level simulation, four-state reset check
+     - 22 of 22, pass (rc10)
+     - 24 of 24 (s23), 24 of 24 (s24), pass (x02)
+   * - landing checks
+     - 9 of 9 (c19)
+     - 9 of 9 (c22)
 
-Open items: (to be filled from the release run).
+rc11 was built from an empty folder in a clean clone beside the locked
+limits, but not as one uninterrupted ``make signoff``: the top's ECO stage
+stopped twice and the top's sign-off once, on a full disk
+(``runs/rc11_release.rst``).
+
+Open items: the two ``tool:`` rows of the top, the flat scan-input path
+delay at SS (-0.2 ps), and the ``hclk`` lag at FF (-5.0 ps flat at the
+crossing registers, 68.9 ps at ``u_port3``'s pin against 70).
 
 Release 1.4
 -----------

@@ -265,6 +265,19 @@ it, because a flit's two beats are read back to back (run m06e).
 Known weaknesses
 ----------------
 
+- The top's one-cycle path from the ``cclk`` reset register, on the early
+  tap about 520 ps after the root, into the divider at the root keeps
+  +0.9 ps of setup at SS at the top and +1.1 ps flat (run rc11). It moves
+  with the pads that the tree stage puts on the early tap, and in run b01,
+  before the partition's ECO, it read -36.1 ps flat.
+- All bench runs together took 41.2 s in s23, on a loaded machine, over the
+  40 s that sign-off asks for; f05 read 34.9 s. The line-rate window and
+  the test-mode run added to it in release 1.5.
+- The top's ECO stage is a search: in rc11 it ended 1.1 ps short of
+  ``u_port3``'s pin lag at FF, and its second run, with smaller ``hclk``
+  leaf inverters allowed, stopped when its timing sessions ended without
+  output, a fault that was not traced.
+
 - The partition's pattern port is driven only by the top's pattern load,
   which offers at most one part per eight register writes. Parts in
   consecutive ``hclk`` cycles, which the partition accepts, are never

@@ -1279,6 +1279,86 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - hc02
+     - d70b789 on rc11's layouts
+     - both
+     - probe: the half-cycle classes of hc01 again
+     - every class passes flat at SS; six under +20 ps, the least transfer_failing into the FIFO count at +4.6 ps; the enable registers' own paths +58.2 ps and more
+     -
+     -
+     -
+     -
+     -
+   * - rc11
+     - bc1394a, top ECO roles of d70b789
+     - both
+     - release 1.5 from an empty build folder in a clean clone beside the locked limits
+     - partition SIGNOFF PASS (s23); the top's ECO stage stopped twice, then s24 not finished at landing (DRC and mutants still running); own checks k04 and x02 ran beside s24; not one uninterrupted make signoff
+     -
+     -
+     -
+     -
+     -
+   * - s23
+     - bc1394a
+     - fcu_port
+     - sign-off, whole run (rc11)
+     - SIGNOFF PASS: setup +15.0 ps (func SS), hold +10.1 ps (shift FF), 221.5 mW and IR 1.11% at line rate, slew 29.9 ps, mutants 26 of 30 and 16 of 20, gate-level simulation 24 of 24
+     -
+     -
+     -
+     -
+     -
+   * - s24
+     - d70b789
+     - fcu_top
+     - sign-off, whole run (rc11), after a first attempt that stopped when the disk filled
+     - not finished at landing: every check that ended passed (setup +0.9 ps at func SS, hold +3.7 ps at shift FF, IR 0.42%, gate-level simulation 24 of 24, LVS, equivalence, crossings) but the two tool: rows; DRC and mutants were still running
+     -
+     -
+     -
+     -
+     -
+   * - k04
+     - d70b789 on rc11's layouts
+     - both
+     - own checks
+     - flat lag +2.1 to 30.7 / +0.2 to 22.7 / -5.0 to 25.0 ps (FF open); flat setup misses one func path delay at SS by 0.2 ps, every cclk and hclk path passes; hold buffers 5.91% and 1.98%
+     -
+     -
+     -
+     -
+     -
+   * - x02
+     - d70b789 on rc11's RTL
+     - fcu_top
+     - four-state reset check
+     - passes
+     -
+     -
+     -
+     -
+     -
+   * - c21
+     - bc1394a
+     - both
+     - landing checks in a clean clone
+     - 8 of 9: the top flow stopped in its ECO stage on u_port3's pin lag at FF (68.9 ps against 70), as rc11's first top ECO stage did
+     -
+     -
+     -
+     -
+     -
+   * - c22
+     - d70b789
+     - both
+     - landing checks in a clean clone
+     - 9 of 9 in 1,683 s (beside the release run's sign-off)
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -1304,7 +1384,9 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``cp01_partition_clock_probe.rst`` (cp01, p02),
 ``cp02_partition_clock_eco.rst`` (cp02, e04 to e07, t04, rc9, s16, s17, k02, pl01, c15 to c18),
 ``rc10_copies_and_leaves.rst`` (s18, dc01, rc10, s19 to s22, pl02, k03, gs01, m05, c19, c20, lk01),
-``m06_enable_registers.rst`` (f01, f02, x01, m06a to m06f).
+``m06_enable_registers.rst`` (f01, f02, x01, m06a to m06f, f03, f05, m07),
+``rx01_extraction.rst``,
+``rc11_release.rst`` (hc01, hc02, b01, tx1 to tx4d, q01 to q03, pw01, pw03, fl01, fl02, gs02, rc11, s23, s24, k04, x02, c21, c22).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
