@@ -149,7 +149,7 @@ and the testbench run or the flow run that covers it.
      - The top grid is built per partition instance from its origin, with
        the partition's supply pins and the top's straps placed for the
        current they carry, and the grid sum goes in the plan.
-     - sign-off IR at line rate: the top 0.42% (run s24), the partition
+     - sign-off IR at line rate: the top 0.42% at 901.9 mW (run s24), the partition
        1.11% at 221.5 mW (s23)
 
 On the last runs (see Sirente-FCU release notes and ``runs/``) R1 to R4 and

@@ -314,7 +314,7 @@ from its grid above, and never connects to a partition directly.
      - 190.0 mW
      - s21
    * - power of the whole unit at line rate, TT
-     - not read: s24 had not written its figures at landing
+     - 901.9 mW, about 1.29 A at 0.7 V
      - s24
    * - power of the whole unit over the whole workload run
      - 775.4 mW, about 1.11 A at 0.7 V
@@ -323,7 +323,7 @@ from its grid above, and never connects to a partition directly.
      - 1.11% (7.8 mV, limit 1.5%)
      - s23
    * - static IR drop of the top, at line rate
-     - 0.42% (2.97 mV, limit 1.5%)
+     - 0.42% (3.0 mV, limit 1.5%)
      - s24
 
 Line rate is the closing window of the workload run: 2,000 flits back to
@@ -566,6 +566,6 @@ Open items
      - rc11 (k04)
      - open at FF; u_port3's pin lag at FF is 68.9 ps against 70
    * - sign-off of both levels
-     - partition SIGNOFF PASS, top not finished at landing
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (``tool:`` rows)
      - s23, s24
      - not signed off

@@ -53,10 +53,10 @@ k04, reset check x02). Against release 1.4 it changes:
      - SIGNOFF PASS, +15.0 ps, +10.1 ps (s23)
    * - top verdict, setup, hold
      - SIGNOFF OPEN, +20.3 ps, +3.5 ps (s22)
-     - not finished at landing, +0.9 ps (func SS), +3.7 ps (shift FF) (s24)
+     - SIGNOFF OPEN (``tool:`` rows), +0.9 ps (func SS), +3.7 ps (shift FF) (s24)
    * - power and IR drop
      - 190.0 mW and 1.09%, 775.4 mW and 0.43%, whole-run averages (s21, s22)
-     - 221.5 mW and 1.11%, not read and 0.42%, at line rate (s23, s24)
+     - 221.5 mW and 1.11%, 901.9 mW and 0.42%, at line rate (s23, s24)
    * - flat ``func`` setup at SS
      - -24.5 ps on 4 endpoints (k03)
      - ``cclk`` +1.1 ps, ``hclk`` +4.6 ps; one scan-input path delay at
@@ -69,7 +69,7 @@ k04, reset check x02). Against release 1.4 it changes:
      - 132.6 to 141.3 ps, 68.9 to 79.2 ps (top ECO stage of rc11)
    * - mutants, partition and top
      - 26 of 30 and 16 of 20, 27 of 30 and 18 of 20 (s21, s22)
-     - 26 of 30 and 16 of 20 (s23), running at landing (s24)
+     - 26 of 30 and 16 of 20 (s23), 28 of 30, 18 of 20 (s24)
    * - gate-level simulation, four-state reset check
      - 22 of 22, pass (rc10)
      - 24 of 24 (s23), 24 of 24 (s24), pass (x02)

@@ -1293,7 +1293,7 @@ stage. Each run has a record beside this page where it needed one.
      - bc1394a, top ECO roles of d70b789
      - both
      - release 1.5 from an empty build folder in a clean clone beside the locked limits
-     - partition SIGNOFF PASS (s23); the top's ECO stage stopped twice, then s24 not finished at landing (DRC and mutants still running); own checks k04 and x02 ran beside s24; not one uninterrupted make signoff
+     - partition SIGNOFF PASS (s23); the top's ECO stage stopped twice, then s24 SIGNOFF OPEN; own checks k04 and x02 ran beside s24; not one uninterrupted make signoff
      -
      -
      -
@@ -1313,7 +1313,7 @@ stage. Each run has a record beside this page where it needed one.
      - d70b789
      - fcu_top
      - sign-off, whole run (rc11), after a first attempt that stopped when the disk filled
-     - not finished at landing: every check that ended passed (setup +0.9 ps at func SS, hold +3.7 ps at shift FF, IR 0.42%, gate-level simulation 24 of 24, LVS, equivalence, crossings) but the two tool: rows; DRC and mutants were still running
+     - SIGNOFF OPEN: setup +0.9 ps (func SS), hold +3.7 ps (shift FF), 901.9 mW and IR 0.42% at line rate, slew 44.6 ps, mutants 28 of 30, 18 of 20, gate-level simulation 24 of 24
      -
      -
      -

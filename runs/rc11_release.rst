@@ -182,12 +182,9 @@ SIGNOFF_FLAGS=--record``). It did not finish as one command:
   with the make targets of ``make signoff``, their databases held as built.
 
 So the figures come from one clean build of both levels, but not from one
-uninterrupted ``make signoff``; the time of a whole run was not measured.
-s24's DRC runs the deck over 493 windows of the top and had not finished
-when the release landed, six hours into the session, so s24 has no
-verdict, its mutant draw had not reported, and the figures below are those
-of its checks that had ended (its timing reports give the slack). The top's
-worst setup, +0.9 ps at SS, is the divider's reset input from the
+uninterrupted ``make signoff``; the time of a whole run was not measured
+(s24 alone took 59 minutes, 3,539 s of it in DRC over 493 windows). The
+top's worst setup, +0.9 ps at SS, is the divider's reset input from the
 ``cclk`` reset register on the early tap, a one-cycle path that the early
 tap leaves about 140 ps for (k04 reads it +1.1 ps flat).
 The design is at ``d70b789``; ``bc1394a`` differs from it only in the
@@ -201,7 +198,7 @@ top's ECO roles and in documents.
      - Top (s24)
    * - verdict
      - SIGNOFF PASS
-     - not finished at landing
+     - SIGNOFF OPEN (``tool:`` rows)
    * - setup, worst (mode, corner)
      - +15.0 ps (func SS)
      - +0.9 ps (func SS)
@@ -210,19 +207,19 @@ top's ECO roles and in documents.
      - +3.7 ps (shift FF)
    * - power at line rate, IR drop
      - 221.5 mW, 1.11% (7.8 mV)
-     - not read
+     - 901.9 mW
    * - clock-pin slew at TT
      - 29.9 ps
-     - passes (clocks 13 of 13)
+     - 44.6 ps
    * - mutants, whole draw and control logic
      - 26 of 30, 16 of 20
-     - running at landing
+     - 28 of 30, 18 of 20
    * - gate-level simulation
      - 24 of 24
      - 24 of 24
    * - bench runs, all together
      - 41.2 s (over the 40 s that sign-off asks for, with the machine loaded; 34.9 s in f05)
-     - passes (21 of 21 items)
+     - 36.4 s
 
 Own checks k04 on the same layouts, with s23's and s24's parasitics:
 
