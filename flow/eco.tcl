@@ -172,6 +172,9 @@ proc insts_matching {pattern {registers_only 1}} {
 #                            levels of the port's tree
 #   cells PATTERN            any instance by name, such as the project's own
 #                            trunk leaves
+#   chain PORTS MASTERS      the buffers of each matching port's repeater
+#                            chain (each the only load of the net before
+#                            it) whose cell matches MASTERS
 #   pads_ahead PATTERN N     up to N buffers ahead of each matching cell on
 #                            its input chain, nearest first, each driving
 #                            that chain alone
@@ -179,7 +182,7 @@ proc insts_matching {pattern {registers_only 1}} {
 #                            of least and most hclk lag at each corner, as
 #                            the timing sessions measure them now
 # The first five match registers alone.
-proc role_cells {query} {
+proc role_cells {query {may_be_empty 0}} {
   set kind [lindex $query 0]
   set cells {}
   switch -- $kind {
@@ -203,6 +206,31 @@ proc role_cells {query} {
     }
     cells {
       set cells [insts_matching [lindex $query 1] 0]
+    }
+    chain {
+      lassign $query kind pattern masters
+      foreach bterm [$::block getBTerms] {
+        if {![name_matches $pattern [$bterm getName]]} {
+          continue
+        }
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+          set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+          if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+            break
+          }
+          set load [lindex $loads 0]
+          if {[string match $masters [[$load getMaster] getName]]} {
+            lappend cells $load
+          }
+          set net NULL
+          foreach iterm [$load getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set net [$iterm getNet]
+            }
+          }
+        }
+      }
     }
     pads_ahead {
       lassign $query kind pattern count
@@ -305,7 +333,7 @@ proc role_cells {query} {
     }
   }
   set cells [lsort -unique [lsearch -all -inline -not -exact $cells ""]]
-  if {[llength $cells] == 0} {
+  if {[llength $cells] == 0 && !$may_be_empty} {
     utl::error FLW 984 "ECO: no cell for the role query $query"
   }
   return $cells
@@ -543,15 +571,18 @@ proc format_figures {figures key} {
 # Cells of each role on the database at hand: ::fixed (cell -> master),
 # ::candidates (cell -> {master now, masters to try}) and ::role_of (cell ->
 # role names, over every resolution, with ::masters_before). Without
-# `outlines` a candidate tries only masters of its own outline.
+# `outlines` a candidate tries only masters of its own outline. A fixed role
+# finds its cells on the first resolution; later its query may find none,
+# since its cells may have taken the master that it asks for.
 set role_of {}
 set masters_before {}
+set resolutions 0
 proc resolve_roles {outlines} {
   set ::fixed {}
   set ::candidates {}
   foreach role $::eco_roles {
     lassign $role use name query options
-    set cells [role_cells $query]
+    set cells [role_cells $query [expr {$use eq "fixed" && $::resolutions > 0}]]
     foreach cell $cells {
       set master [$cell getMaster]
       if {![dict exists $::role_of [$cell getName]]} {
@@ -581,6 +612,7 @@ proc resolve_roles {outlines} {
   foreach name [dict keys $::fixed] {
     dict unset ::candidates $name
   }
+  incr ::resolutions
 }
 
 # Each candidate in turn takes the option that raises the score most, in
@@ -825,6 +857,7 @@ foreach role $eco_roles {
   note "role '$name' ([lindex $role 2]): $count cells"
 }
 swap_in_sessions $fixed
+ask forget
 set swaps [dict merge $fixed [search 1 1]]
 stop_sessions
 set placed [apply_swaps $swaps]

@@ -87,6 +87,18 @@ if {$kind eq "clocks"} {
   }
 }
 
+# Least setup slack from the scan inputs, with the derates of the level's
+# constraints, which the clock figures leave out
+proc scan_input_slack {} {
+  source [file join [file dirname $::env(SDC_IN)] $::env(TOP)_derates.sdc]
+  set path_end [lindex [find_timing_paths -from [get_ports {scan_in[*]}] -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  unset_timing_derate
+  if {$path_end eq ""} {
+    return [list -1e9 "no path from the scan inputs"]
+  }
+  return [list [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+}
+
 # Figures of the session as a dict: name -> {value where}. With `exact` the
 # arrivals are the clock check's own, else the fast ones.
 proc figures {exact} {
@@ -156,6 +168,16 @@ proc figures {exact} {
         dict set result ${::prefix}lag_most [list $lag "$hclk_pin against $cclk_pin"]
       }
     }
+    # Flat: the bound on the static scan inputs in functional mode, from
+    # each scan input to its first scan register, which runs the width of
+    # the unit to the far partition. A clock swap does not move it, so the
+    # fast figures take the last exact one.
+    if {$::prefix ne "" && [llength [get_ports -quiet {scan_in[*]}]] > 0} {
+      if {$exact || ![info exists ::scan_input]} {
+        set ::scan_input [scan_input_slack]
+      }
+      dict set result ${::prefix}scan_input $::scan_input
+    }
   } else {
     set delay [expr {$::kind eq "setup" ? "max" : "min"}]
     set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
@@ -200,6 +222,11 @@ while {[gets stdin line] >= 0} {
     }
     exact {
       answer [figures 1]
+    }
+    forget {
+      # Figures kept between exact measurements are taken again
+      unset -nocomplain ::scan_input
+      answer ok
     }
     lag_ends {
       answer [expr {$kind eq "clocks" ? [lag_ends [lindex $line 1]] : {}}]

@@ -61,10 +61,32 @@ lappend ::eco_targets {flat_lag_least FF func >= 0 "pending: the partition's pha
 # leave the falling-edge hold register up to a pad late: run tx4's top read
 # a hand-over lag of -15.2 ps at SS with five RVT pads, and the leaves alone
 # brought it to -3.4 ps.
+# The top's least setup slack at SS is the divider's reset input
+# (u_hclk_div.clk_half), launched from the early tap and caught on the cclk
+# root, 1.1 ps in run rc11. The early tap's pads, which the tree stage
+# strings to place the tap 60 ps ahead of the partitions' sinks, take part,
+# so that the stage may trade the tap's lead for that margin: with the scan
+# input buffers placed and routed again, run sp02 read it 0.1 ps lower, which
+# the setup guard counts as a miss.
+#
+# The scan inputs enter on the west edge and run the width of the unit to
+# their partitions, where each reaches its first scan register through the
+# partition's shift hold buffers. Functional mode bounds them at 2 ns (the
+# static scan ports in constraints/fcu_top_func.sdc), and flat timing in run
+# rc11 (k04) read scan_in[31] to u_port3's first scan register at -0.2 ps:
+# 1,466 ps of it at the top, where the slew repair had put 13 BUFx2
+# between the repeaters, each 60 to 110 ps at SS. Those buffers take a
+# stronger cell, which leaves the repeaters (BUFx12f) and the port buffers
+# as they are. Shift hold from the scan inputs at FF kept 135.9 ps or more
+# flat in rc11 (probe sp01), for a chain that a stronger cell makes at most
+# some tens of ps faster.
+lappend ::eco_targets {flat_scan_input SS func >= 20}
 set ::eco_roles {
+  {fixed "scan input buffers" {chain scan_in[*] BUFx2_*} BUFx4f_ASAP7_75t_R}
   {search "cclk trunk leaves" {cells cclk_trunk_leaf*} {R L SL}}
   {search "hclk trunk leaves" {cells hclk_trunk_leaf*} {R L SL}}
   {search "hclk trunk pads" {pads_ahead hclk_trunk_leaf* 1} {R L SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}}
   {search "hand-over leaves" {leaf u_hclk_reset.*} {R L SL}}
   {search "hand-over tap pads" {pads_ahead cclk_tap3 6} {R L SL}}
+  {search "early tap pads" {pads_ahead cclk_tap_early 6} {R L SL}}
 }
