@@ -203,7 +203,8 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
 	@DEF_IN=$$< IMAGE_OUT=$$@ LEFS='$(CELL_LEFS) $(MEMORY_LEFS) $(BLOCK_LEFS_$(1))' \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.def ;
+# The finish writes these beside the DEF, which names them to make
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc: $(BUILD)/$(1)/final.def ;
 
 .PHONY: check-floorplan-$(2)
 check-floorplan-$(2): $(BUILD)/$(1)/placed.def
