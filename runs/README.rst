@@ -1359,6 +1359,96 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - sp01
+     - d70b789
+     - fcu_top
+     - probe of rc11's layouts: flat timing from the scan inputs, func setup at SS and shift hold at SS, TT and FF
+     - func SS: -0.2 ps at u_port3's beat[803] from scan_in[31], next +156.8 ps; shift hold from the scan inputs +135.9 ps or more at FF
+     -
+     -
+     -
+     -
+     -
+   * - sp02
+     - 7049022
+     - fcu_top
+     - top ECO stage on rc11's routed top, with the scan input buffers (185 BUFx2 to BUFx4f) and the early tap's pads
+     - flat scan-input bound +306.6 ps at SS (was -0.2); setup at SS +15.1 ps (was +1.1); hold FF func +15.4, shift +3.6 ps unchanged; every target met or open. A first try without the early tap's pads stopped on the setup guard (+1.0 against +1.1 ps)
+     -
+     -
+     -
+     - 0
+     -
+   * - rc12a
+     - 7049022
+     - both
+     - release run: make signoff in a clean clone with an empty build folder
+     - stopped: the first make found no rule for the partition's final netlist, which the top's ECO stage reads; both layouts were built, the partition's sign-off never ran
+     -
+     -
+     -
+     -
+     -
+   * - rc12
+     - b6efc02
+     - both
+     - release 1.5: one make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record in a clean clone with an empty build folder, beside the locked limits
+     - 111.3 minutes; partition SIGNOFF PASS (s25), top SIGNOFF OPEN on its two tool: rows (s26), own checks k05 fail only on the flat lag at FF, x03 passes; make status 2
+     -
+     -
+     -
+     -
+     -
+   * - s25
+     - b6efc02
+     - fcu_port
+     - sign-off, whole run (rc12)
+     - SIGNOFF PASS: setup +15.0 ps (func SS), hold +10.1 ps (shift FF), 221.5 mW and IR 1.11% at line rate, slew 29.9 ps, mutants 26 of 30 and 16 of 20, gate-level simulation 24 of 24, bench 44 s
+     -
+     -
+     -
+     -
+     -
+   * - s26
+     - b6efc02
+     - fcu_top
+     - sign-off, whole run (rc12)
+     - SIGNOFF OPEN on the two tool: rows: setup +14.9 ps (func SS), hold +3.6 ps (shift FF), 901.9 mW and IR 0.42% at line rate, slew 44.6 ps, mutants 28 of 30 and 18 of 20, gate-level simulation 24 of 24, DRC 3,258 s
+     -
+     -
+     -
+     -
+     -
+   * - k05
+     - b6efc02 on rc12's layouts
+     - both
+     - own checks
+     - flat timing passes every clock, mode and corner (cclk +11.7, hclk +3.9 ps setup at SS); flat lag +1.3 to 30.6 / +0.2 to 22.0 / -5.0 to 24.4 ps (FF fails, pending); cclk skew across the hierarchy 118.5 ps; hold buffers 5.91% and 2.00%
+     -
+     -
+     -
+     -
+     -
+   * - x03
+     - b6efc02
+     - fcu_top
+     - four-state reset check
+     - passes
+     -
+     -
+     -
+     -
+     -
+   * - c23
+     - 7049022
+     - both
+     - landing checks in a clean clone
+     - 9 of 9 in 1,696 s (beside rc12a and rc12)
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -1386,7 +1476,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``rc10_copies_and_leaves.rst`` (s18, dc01, rc10, s19 to s22, pl02, k03, gs01, m05, c19, c20, lk01),
 ``m06_enable_registers.rst`` (f01, f02, x01, m06a to m06f, f03, f05, m07),
 ``rx01_extraction.rst``,
-``rc11_release.rst`` (hc01, hc02, b01, tx1 to tx4d, q01 to q03, pw01, pw03, fl01, fl02, gs02, rc11, s23, s24, k04, x02, c21, c22).
+``rc11_release.rst`` (hc01, hc02, b01, tx1 to tx4d, q01 to q03, pw01, pw03, fl01, fl02, gs02, rc11, s23, s24, k04, x02, c21, c22),
+``rc12_release.rst`` (sp01, sp02, rc12a, rc12, s25, s26, k05, x03, c23).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
