@@ -68,22 +68,23 @@ and the testbench run or the flow run that covers it.
        limit and the 760 ps insertion budget.
      - The ``hclk`` trees are built about 160 ps shorter, and the lag at
        crossing registers is held to 0 to 40 ps at SS and FF.
-     - insertion and skew script at SS, TT and FF, run rc11 (own checks
-       k04): lag at the crossing registers 13.1 to 35.7 ps at SS and 10.1
-       to 28.2 ps at FF in the partition, flat +2.1 to 30.7 ps at SS and
-       -5.0 to 25.0 ps at FF, open at FF (``fcu_top_hclk_lag``). ``hclk``
-       insertion 633.9 ps flat at SS and 451.2 ps at FF, skew across the
-       hierarchy 88.5 ps at SS and 80.7 ps at FF.
+     - insertion and skew script at SS, TT and FF, run rc12 (own checks
+       k05): lag at the crossing registers 13.1 to 35.7 ps at SS and 10.1
+       to 28.2 ps at FF in the partition, flat +1.3 to 30.6 ps at SS and
+       -5.0 to 24.4 ps at FF, open at FF (``fcu_top_hclk_lag``). ``hclk``
+       insertion 632.8 ps flat at SS and 450.1 ps at FF, skew across the
+       hierarchy 87.5 ps at SS and 79.6 ps at FF.
    * - R7
      - serious
      - A 250 ps top trunk cannot reach ``u_port0`` (about 690 um, 386 ps with
        RVT repeaters at SS), so ``cclk`` insertion would be about 786 ps.
      - Top multiplexer and trunk at most 300 ps with LVT or SLVT clock
        buffers on M6 and M7, partition tree at most 330 ps.
-     - insertion and skew script on the routed top, run rc11 (own checks
-       k04): ``cclk`` insertion 616.1 ps flat at SS (650), top trunk
+     - insertion and skew script on the routed top, run rc12 (own checks
+       k05): ``cclk`` insertion 616.1 ps flat at SS (650), top trunk
        317.2 ps to ``u_port0``'s pin (340), partition tree 297.5 ps (300),
-       skew across the hierarchy 105.1 ps.
+       skew across the hierarchy 118.5 ps (120), from the early tap's
+       registers, which lead the partitions' sinks by design.
    * - R8
      - serious
      - The plan gave a ``cclk`` stage 540 ps of logic, but after
@@ -115,8 +116,8 @@ and the testbench run or the flow run that covers it.
        120 um on M6 and M7, wider clock wires tried once extraction confirms
        their gain.
      - flat insertion at SS on the routed top: 616.1 ps, of which 317.2 ps
-       to ``u_port0``'s pin, with the partition tree at 297.5 ps (run rc11,
-       own checks k04).
+       to ``u_port0``'s pin, with the partition tree at 297.5 ps (run rc12,
+       own checks k05).
    * - R12
      - serious
      - With the partition of s04 the ``hclk`` tree is 109.6 to 128.1 ps
@@ -124,12 +125,12 @@ and the testbench run or the flow run that covers it.
        160 ps pin lag gives 31.9 to 50.4 ps there.
      - Pin lag 128 to 150 ps at SS, 89 to 113 at TT and 70 to 89 at FF (aim
        139, 101 and 79), in the top and in the partition's constraints.
-     - lag at the crossing registers, flat, at SS, TT and FF, run rc11
-       (own checks k04, pin lags from its top ECO stage): pin lag 132.6 to
-       141.3 ps at SS, 95.7 to 99.8 at TT and 68.9 to 79.2 at FF, inside
+     - lag at the crossing registers, flat, at SS, TT and FF, run rc12
+       (own checks k05, pin lags from its top ECO stage): pin lag 131.8 to
+       141.2 ps at SS, 95.6 to 98.7 at TT and 68.9 to 78.6 at FF, inside
        each window but ``u_port3``'s at FF (68.9 against 70). At the
-       crossing registers +2.1 to 30.7 ps at SS, +0.2 to 22.7 at TT and
-       -5.0 to 25.0 at FF, open at FF (``fcu_top_hclk_lag``).
+       crossing registers +1.3 to 30.6 ps at SS, +0.2 to 22.0 at TT and
+       -5.0 to 24.4 at FF, open at FF (``fcu_top_hclk_lag``).
    * - R13
      - serious
      - Extra ``hclk`` delay built from trunk buffers scales about 1.3 from SS
@@ -137,9 +138,9 @@ and the testbench run or the flow run that covers it.
        139 ps lag at SS becomes 101 to 109 ps at FF.
      - The trim is built from lightly loaded gates beside the divider, and
        the trunks are copies, so their delay cancels.
-     - lag at the partition pins at FF, run rc11 (its top ECO stage): 77.2
-       / 79.2 / 71.6 / 68.9 ps at ``u_port0`` to ``u_port3`` for 140.8 /
-       132.6 / 140.5 / 141.3 ps at SS
+     - lag at the partition pins at FF, run rc12 (its top ECO stage): 76.1
+       / 78.6 / 71.6 / 68.9 ps at ``u_port0`` to ``u_port3`` for 139.6 /
+       131.8 / 140.5 / 141.2 ps at SS
    * - R14
      - serious
      - The IR check ties a hardened block's current to one node per supply
@@ -149,16 +150,16 @@ and the testbench run or the flow run that covers it.
      - The top grid is built per partition instance from its origin, with
        the partition's supply pins and the top's straps placed for the
        current they carry, and the grid sum goes in the plan.
-     - sign-off IR at line rate: the top 0.42% at 901.9 mW (run s24), the partition
-       1.11% at 221.5 mW (s23)
+     - sign-off IR at line rate: the top 0.42% at 901.9 mW (run s26), the partition
+       1.11% at 221.5 mW (s25)
 
 On the last runs (see Sirente-FCU release notes and ``runs/``) R1 to R4 and
 the second review's cases pass their bench runs, R8's drain loop has +155 ps at placement
 and R9 passes the floorplan check. R6 and R7 follow from the matched trunks of
 run r06 and the ECO stages on the routed top and partition, which find
-their cells by role since release 1.5. In rc11 (own checks k04) the flat
+their cells by role since release 1.5. In rc12 (own checks k05) the flat
 ``cclk`` insertion at SS is 616.1 ps and the skew across the hierarchy
-105.1 ps, while the ``hclk`` lag at the crossing registers reaches -5.0 ps
+118.5 ps, while the ``hclk`` lag at the crossing registers reaches -5.0 ps
 at FF (-1.2 ps in rc10, -10.8 ps in rc5). R5 and R10 are covered by the hold report of run rc5, in which
 hold closes at every level, mode and corner.
 

@@ -30,10 +30,12 @@ rebuilt the top against the partition's new views. Run rc10 (commit
 ``df5a32d``, sign-off runs s21 and s22, own checks k03) made the partition's
 write data copies SLVT and built the top again against the views that
 followed, with its ECO table timed again; the clock, lag and timing
-figures below are rc10's unless they name run rc11. Release 1.5 (run
-rc11: commit ``d70b789``, sign-off runs s23 and s24, own checks k04)
-changed the RTL once, rebuilt both levels from an empty folder and retimed
-both clock trees with the ECO stage by query. The power grid's sum comes
+figures below are rc10's unless they name run rc11 or rc12. Release 1.5
+(run rc12: commit ``b6efc02``, sign-off runs s25 and s26, own checks k05)
+changed the RTL once, rebuilt both levels from an empty folder in one
+``make signoff``, and retimed both clock trees with the ECO stage by
+query, which at the top also took the scan inputs' repeater chains to
+stronger buffers. The power grid's sum comes
 from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
 interface", and the floorplan and budgets behind these notes are derived in
 "Sirente-FCU plan" and "Timing constraints".
@@ -185,15 +187,15 @@ sequencer as ``seq_hclk``. Each PHY clock enters its partition directly.
    * - ``cclk``
      - 1.5 GHz
      - 650 ps, pin to sink
-     - 616.1 ps flat (rc11, k04)
+     - 616.1 ps flat (rc12, k05)
    * - ``hclk`` (internal, from ``cclk``)
      - 750 MHz
      - 760 ps, ``cclk`` pin to sink
-     - 633.9 ps flat (rc11, k04), 508.0 ps at TT
+     - 632.8 ps flat (rc12, k05), 506.9 ps at TT
    * - ``rxclk0`` to ``rxclk3``
      - 1.0 GHz
      - 380 ps from the partition pin
-     - 261.3 ps flat (rc11, k04)
+     - 261.3 ps flat (rc12, k05)
    * - ``rclk``
      - 100 MHz
      -
@@ -214,8 +216,8 @@ below. The crossing registers between the two clocks then see ``hclk`` 0 to
 40 ps after ``cclk``. The lag comes from the top's divider, its test
 multiplexer and a trim of lightly loaded gates beside them, so that it scales
 from corner to corner as the partition's tree difference does. The measured
-figures are from rc11's top ECO stage, which times the routed top at each
-corner with sign-off's extraction rules and the partition views of s23
+figures are from rc12's top ECO stage, which times the routed top at each
+corner with sign-off's extraction rules and the partition views of s25
 (``build/fcu_top/eco_report.txt``).
 
 .. list-table::
@@ -231,22 +233,22 @@ corner with sign-off's extraction rules and the partition views of s23
    * - SS
      - 128 to 150
      - 139
-     - 140.8
-     - 132.6
+     - 139.6
+     - 131.8
      - 140.5
-     - 141.3
+     - 141.2
    * - TT
      - 89 to 113
      - 101
-     - 99.8
-     - 99.2
+     - 98.7
+     - 98.6
      - 96.2
-     - 95.7
+     - 95.6
    * - FF
      - 70 to 89
      - 79
-     - 77.2
-     - 79.2
+     - 76.1
+     - 78.6
      - 71.6
      - 68.9
 
@@ -254,12 +256,12 @@ Every figure is inside its window but ``u_port3``'s at FF, 1.1 ps short,
 which the ECO stage could not close with the flavours of its trunk leaves
 and pad (an open item). A change before routing moves the routed trunks by
 up to 12 ps at a pin (run l01), so the last trim is the ECO stage on the
-routed top. At the crossing registers the lag is +2.1 to 30.7 ps at SS,
-+0.2 to 22.7 ps at TT and -5.0 to 25.0 ps at FF, flat (k04), which is open
+routed top. At the crossing registers the lag is +1.3 to 30.6 ps at SS,
++0.2 to 22.0 ps at TT and -5.0 to 24.4 ps at FF, flat (k05), which is open
 at FF: the low end is ``u_port3``'s ``part_addr[1]`` against
 ``g_part[6].part_addr[1]``. Inside the partition alone, at the pin lag its
 constraints assume, the lag is 13.1 to 35.7 / 11.0 to 28.0 / 10.1 to
-28.2 ps at SS / TT / FF (k04); flat timing reads the same pairs 8 to 16 ps
+28.2 ps at SS / TT / FF (k05); flat timing reads the same pairs 8 to 16 ps
 lower (probe cp02). The partitions' constraints carry, beyond
 the lag, the early-late spread of the two trunks at their pins, for hold and
 for setup from ``hclk`` to ``cclk`` ("Timing constraints", section
@@ -309,22 +311,22 @@ from its grid above, and never connects to a partition directly.
      - Run
    * - power of one partition at line rate, TT
      - 221.5 mW, 316 mA at 0.7 V
-     - s23
+     - s23, s25
    * - power of one partition over the whole workload run (mostly idle)
      - 190.0 mW
      - s21
    * - power of the whole unit at line rate, TT
      - 901.9 mW, about 1.29 A at 0.7 V
-     - s24
+     - s24, s26
    * - power of the whole unit over the whole workload run
      - 775.4 mW, about 1.11 A at 0.7 V
      - s22
    * - static IR drop inside a partition, at line rate
      - 1.11% (7.8 mV, limit 1.5%)
-     - s23
+     - s23, s25
    * - static IR drop of the top, at line rate
      - 0.42% (3.0 mV, limit 1.5%)
-     - s24
+     - s24, s26
 
 Line rate is the closing window of the workload run: 2,000 flits back to
 back on all four ports, one every three ``cclk`` cycles, with one flit in 64
@@ -552,20 +554,14 @@ Open items
      - Status
    * - the top's parasitics and port-buffer checks
      - 4,176 nets and 4,196 pins on the abutted PHY and partition pins
-     - s24
+     - s26
      - open; the sign-off command cannot judge pins that lie on a hardened
        block's pins, and the project's abutment check holds each to one pin
-   * - flat setup at SS, the 2.0 ns path delay from ``scan_in[31]`` to its
-       first scan flop in ``u_port3``
-     - -0.2 ps, 1 endpoint
-     - rc11 (k04)
-     - open; a path that only scan shift uses; every ``cclk`` and ``hclk``
-       path passes
    * - ``hclk`` lag at the crossing registers
-     - +2.1 to 30.7 ps at SS, -5.0 to 25.0 ps at FF (0 to 40)
-     - rc11 (k04)
+     - +1.3 to 30.6 ps at SS, -5.0 to 24.4 ps at FF (0 to 40)
+     - rc12 (k05)
      - open at FF; u_port3's pin lag at FF is 68.9 ps against 70
    * - sign-off of both levels
      - partition SIGNOFF PASS, top SIGNOFF OPEN (``tool:`` rows)
-     - s23, s24
+     - s25, s26
      - not signed off

@@ -18,9 +18,12 @@ run.
 Release 1.5
 -----------
 
-Release 1.5 is the design at commit ``d70b789``, with its figures from run
-rc11 (sign-off runs s23 of the partition and s24 of the top, own checks
-k04, reset check x02). Against release 1.4 it changes:
+Release 1.5 is the design at commit ``b6efc02``, with its figures from run
+rc12: one ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a clean
+clone with an empty build folder and the locked limits beside it
+(sign-off runs s25 of the partition and s26 of the top, own checks k05,
+reset check x03), which took 111.3 minutes. Against release 1.4 it
+changes:
 
 - The RTL, once (commit ``db4bc5e``, see "RTL freeze" below). The record
   transfer gate takes its enable from a falling-edge register,
@@ -32,6 +35,9 @@ k04, reset check x02). Against release 1.4 it changes:
 - The clock ECO stage of both levels finds its cells by role and picks
   their flavours from what it measures at SS, TT and FF, with a report of
   its choices (``build/LEVEL/eco_report.txt``); the hand tables are gone.
+  At the top it also takes each BUFx2 on the scan inputs' repeater chains
+  to BUFx4f and holds their functional bound flat at +20 ps or more, and it
+  searches the early tap's pads (commit ``7049022``).
 - The flow's timing reports, the partition views and the ECO stage extract
   the layout as sign-off does (probe rx01).
 - The partition's tree has three delay cells at the ``cclk`` root instead
@@ -41,50 +47,56 @@ k04, reset check x02). Against release 1.4 it changes:
   workload run.
 - The bench has a twelfth run, ``test_clocks``, in test mode.
 - Flat timing fails on any unannotated driver of a wired net.
+- ``make signoff`` runs from an empty folder (commit ``b6efc02``), and the
+  landing checks plan it with ``make -n``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.4 (rc10)
-     - Release 1.5 (rc11)
+     - Release 1.5 (rc12)
    * - partition verdict, setup, hold
      - SIGNOFF PASS, +19.0 ps, +7.0 ps (s21)
-     - SIGNOFF PASS, +15.0 ps, +10.1 ps (s23)
+     - SIGNOFF PASS, +15.0 ps, +10.1 ps (s25)
    * - top verdict, setup, hold
      - SIGNOFF OPEN, +20.3 ps, +3.5 ps (s22)
-     - SIGNOFF OPEN (``tool:`` rows), +0.9 ps (func SS), +3.7 ps (shift FF) (s24)
+     - SIGNOFF OPEN (``tool:`` rows), +14.9 ps (func SS), +3.6 ps (shift FF) (s26)
    * - power and IR drop
      - 190.0 mW and 1.09%, 775.4 mW and 0.43%, whole-run averages (s21, s22)
-     - 221.5 mW and 1.11%, 901.9 mW and 0.42%, at line rate (s23, s24)
+     - 221.5 mW and 1.11%, 901.9 mW and 0.42%, at line rate (s25, s26)
    * - flat ``func`` setup at SS
      - -24.5 ps on 4 endpoints (k03)
-     - ``cclk`` +1.1 ps, ``hclk`` +4.6 ps; one scan-input path delay at
-       -0.2 ps (k04)
+     - every clock passes: ``cclk`` +11.7 ps, ``hclk`` +3.9 ps (k05)
    * - ``hclk`` lag at the crossing registers, flat, SS / TT / FF
      - +9.1 to 31.8 / +1.9 to 30.1 / -1.2 to 33.7 ps (k03)
-     - +2.1 to 30.7 / +0.2 to 22.7 / -5.0 to 25.0 ps (k04)
+     - +1.3 to 30.6 / +0.2 to 22.0 / -5.0 to 24.4 ps (k05)
    * - ``hclk`` lag at the partition pins, SS and FF
      - 141.7 to 149.3 ps, 79.1 to 84.6 ps
-     - 132.6 to 141.3 ps, 68.9 to 79.2 ps (top ECO stage of rc11)
+     - 131.8 to 141.2 ps, 68.9 to 78.6 ps (top ECO stage of rc12)
    * - mutants, partition and top
      - 26 of 30 and 16 of 20, 27 of 30 and 18 of 20 (s21, s22)
-     - 26 of 30 and 16 of 20 (s23), 28 of 30, 18 of 20 (s24)
+     - 26 of 30 and 16 of 20 (s25), 28 of 30, 18 of 20 (s26)
    * - gate-level simulation, four-state reset check
      - 22 of 22, pass (rc10)
-     - 24 of 24 (s23), 24 of 24 (s24), pass (x02)
+     - 24 of 24 (s25), 24 of 24 (s26), pass (x03)
    * - landing checks
      - 9 of 9 (c19)
-     - 9 of 9 (c22)
+     - 9 of 9 (c23)
+   * - ``make signoff`` in a clean clone
+     - 124.5 minutes (0778957)
+     - 111.3 minutes (rc12)
 
-rc11 was built from an empty folder in a clean clone beside the locked
-limits, but not as one uninterrupted ``make signoff``: the top's ECO stage
-stopped twice and the top's sign-off once, on a full disk
-(``runs/rc11_release.rst``).
+Run rc11 (commit ``d70b789``) was the first candidate of this release. It
+was built from an empty folder but not as one ``make signoff`` (the top's
+ECO stage stopped twice and its sign-off once, on a full disk), and its
+own checks missed the scan inputs' flat bound by 0.2 ps (k04). rc12a, the
+first try of rc12, stopped at once on a make rule that a clean folder
+needs (``runs/rc12_release.rst``).
 
-Open items: the two ``tool:`` rows of the top, the flat scan-input path
-delay at SS (-0.2 ps), and the ``hclk`` lag at FF (-5.0 ps flat at the
-crossing registers, 68.9 ps at ``u_port3``'s pin against 70).
+Open items: the two ``tool:`` rows of the top (tried again in s26), and
+the ``hclk`` lag at FF (-5.0 ps flat at the crossing registers, 68.9 ps at
+``u_port3``'s pin against 70).
 
 Release 1.4
 -----------

@@ -266,12 +266,19 @@ Known weaknesses
 ----------------
 
 - The top's one-cycle path from the ``cclk`` reset register, on the early
-  tap about 520 ps after the root, into the divider at the root keeps
-  +0.9 ps of setup at SS at the top and +1.1 ps flat (run rc11). It moves
-  with the pads that the tree stage puts on the early tap, and in run b01,
-  before the partition's ECO, it read -36.1 ps flat.
-- All bench runs together took 41.2 s in s23, on a loaded machine, over the
-  40 s that sign-off asks for; f05 read 34.9 s. The line-rate window and
+  tap about 500 ps after the root, into the divider at the root kept
+  +0.9 ps of setup at SS at the top in rc11 (s24), and in run b01, before
+  the partition's ECO, it read -36.1 ps flat. The top's ECO stage now
+  searches the early tap's pads too, and in rc12 one pad in LVT gave it
+  +14.9 ps (s26); the earlier tap took the ``cclk`` skew across the
+  hierarchy from 105.1 to 118.5 ps at SS (k05), 1.5 ps inside its limit.
+- The scan inputs' functional bound (2 ns from each scan input to its
+  first scan register) is timed only flat, since the partition's view is
+  optimistic on the scan inputs (+217.4 ps at SS in rc12's boundary
+  model); the top's ECO stage holds it at +20 ps or more (+306.6 ps in
+  rc12).
+- All bench runs together took 44 s in s25 and 41.2 s in s23, on a loaded
+  machine, over the 40 s that sign-off asks for; f05 read 34.9 s. The line-rate window and
   the test-mode run added to it in release 1.5.
 - The top's ECO stage is a search: in rc11 it ended 1.1 ps short of
   ``u_port3``'s pin lag at FF, and its second run, with smaller ``hclk``
@@ -288,8 +295,9 @@ Known weaknesses
   neither logged nor counted lost. The bench of s21 and s22 still works
   this way.
 - The top's layout is built with partition views written from the flow's
-  extraction, which has 5.6% more wire capacitance than sign-off's (run
-  sv01), because it runs beside the partition's sign-off run. The top's
+  extraction, because it runs beside the partition's sign-off run. Since
+  release 1.5 that extraction uses sign-off's rules (probe rx01); before,
+  it read 5.6% more wire capacitance (run sv01). The top's
   sign-off, own checks, reports and hand-off read views written from the
   partition's sign-off parasitics. Against flat timing these agree within 5
   ps on every functional class (runs rc8 and rc9), but their setup tables
