@@ -1449,6 +1449,16 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - c24
+     - b6efc02
+     - both
+     - landing checks in a clean clone, with the release-plan step
+     - 10 of 10 in 1,206 s
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -1477,7 +1487,7 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``m06_enable_registers.rst`` (f01, f02, x01, m06a to m06f, f03, f05, m07),
 ``rx01_extraction.rst``,
 ``rc11_release.rst`` (hc01, hc02, b01, tx1 to tx4d, q01 to q03, pw01, pw03, fl01, fl02, gs02, rc11, s23, s24, k04, x02, c21, c22),
-``rc12_release.rst`` (sp01, sp02, rc12a, rc12, s25, s26, k05, x03, c23).
+``rc12_release.rst`` (sp01, sp02, rc12a, rc12, s25, s26, k05, x03, c23, c24).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were

@@ -211,4 +211,6 @@ Landing checks
 
 c23 ran ``.ci/run`` in a clean clone of ``7049022`` beside rc12a and
 rc12: 9 of 9 passed in 1,696 s, its top ECO stage at ``NUM_CORES=4``
-included.
+included. c24 ran it again in a clean clone of ``b6efc02``, with the new
+step that plans ``make signoff`` on the empty folder: 10 of 10 passed in
+1,206 s (the plan step in 21 s).
