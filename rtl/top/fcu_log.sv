@@ -6,7 +6,9 @@
 // the site after the last one written, and the log keeps the first 256. Once
 // the log is full, the head record of every site is taken at once and
 // reported as lost. The four 256 x 64 memories side by side hold one record
-// per address, and a register read waits for a cycle with no write.
+// per address. A register read is served in the cycle after its request: in
+// that cycle the arbiter grants no site, so the records wait in their
+// buffers, and no stream of records or clears can hold the read back.
 module fcu_log (
   input  logic              clk,
   input  logic              rst,
@@ -96,12 +98,13 @@ module fcu_log (
   // full log, unless a clear empties it this cycle
   assign accept_all = count[8] && !clear;
 
-  // round robin from the site after the last one served
+  // round robin from the site after the last one served, and no grant while
+  // a register read waits
   always_comb begin
     grant = '0;
     grant_site = '0;
     for (int step = 1; step <= 4; step++) begin
-      if (grant == 4'b0 && offered[2'(last_site + step)]) begin
+      if (!read_pending && grant == 4'b0 && offered[2'(last_site + step)]) begin
         grant[2'(last_site + step)] = 1'b1;
         grant_site = 2'(last_site + step);
       end
@@ -153,7 +156,8 @@ module fcu_log (
     end
   end
 
-  // memory access stage, writes first
+  // memory access stage: a write, or else a waiting read, which the arbiter
+  // keeps free of writes
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_write <= 1'b0;
