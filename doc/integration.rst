@@ -272,8 +272,10 @@ Resets
 ------
 
 The three raw resets are active low and may be asserted at any time, without
-a clock. Each is released through synchronizers inside the block. What each
-one clears is specified in "Sirente-FCU interface", section "Resets".
+a clock. Each is released through synchronizers inside the block, so its
+release needs the clocks of the logic that it clears. What each one clears,
+and what a port whose ``rxclk<n>`` was stopped at the release must do, are
+specified in "Sirente-FCU interface", section "Resets".
 
 .. list-table::
    :header-rows: 1

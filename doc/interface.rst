@@ -512,6 +512,11 @@ also reaches the logic on a clock edge, a few cycles after the pin falls.
      - the register port on ``rclk`` and its ``hclk`` side
      - 100 ns
 
+Each minimum low time counts with the clocks of the logic that the reset
+clears running. A port whose ``rxclk<n>`` did not run through the last 16 ns
+of a reset that clears its logic (``rx<n>_rst_n`` or ``cclk_rst_n``) must take
+``rx<n>_rst_n`` again once ``rxclk<n>`` runs.
+
 No port accepts a transfer while the logic behind it is in reset: ``reg_ack``,
 ``rec_ready``, ``rec_valid``, ``ack_valid`` and every ``evt_*`` output stay low,
 and ``pat_valid`` and PHY beats are ignored. A pattern part is taken from the
