@@ -119,7 +119,7 @@ decoded, from the state at that moment:
      - both beats written to the slot, the slot marked busy
 
 The CRC result arrives a few cycles after the class. Only a flit that was
-written can change the slot's state or cause a notice or an ACK:
+written can change the slot's state, move ``E`` or cause a notice:
 
 .. list-table::
    :header-rows: 1
@@ -196,14 +196,15 @@ the pending request of its kind, and the NAK is loaded first when the presented
 one is taken. While ``ack_valid`` is high and ``ack_ready`` low, ``ack_req`` holds.
 The port keeps one pending ACK and one pending NAK. A new ACK replaces the
 pending one, so acknowledgements are merged and the latest wins. A new NAK
-replaces a pending NAK (both name the current ``E``). A pending NAK is never
-dropped, and it keeps the number it was posted with even when ``E`` moves
-before it is taken. When both are pending and the port is free, the NAK goes
-first. With the port free, a request caused by a flit is presented seven
-``rxclk`` cycles after the cycle in which the flit's last beat is on the
-pins. An ACK
-of ``E - 1`` means that every flit up to and including ``E - 1`` was received,
-and a NAK of ``E`` asks for a replay from ``E``.
+replaces a pending NAK, whose number it equals or passes. A pending NAK is
+never dropped by an ACK, and it keeps the number it was posted with even when
+``E`` moves before it is taken. When both are pending and the port is free,
+the NAK goes first. A request posted in a cycle in which the port is free or
+its request is taken is loaded in a later cycle. With the port free, a request
+caused by a flit is presented seven ``rxclk`` cycles after the cycle in which
+the flit's last beat is on the pins. An ACK of ``E - 1`` means that every flit
+up to and including ``E - 1`` was received, and a NAK of ``E`` asks for a
+replay from ``E``.
 
 No request is posted and ``ack_valid`` stays low while any part of the port is
 in reset. It falls on the first ``rxclk`` edge at which the reset reaches the
@@ -307,7 +308,7 @@ All of these are on ``hclk``, on the partition's north edge.
      - pattern part
    * - ``rec_valid``, ``rec_ready``, ``rec_data[255:0]``
      - out, in, out
-     - fail records, valid/ready
+     - fail records, valid/ready, ``rec_valid`` and ``rec_data`` hold until the record is taken
    * - ``evt_flit``
      - out
      - one pulse per compared flit of an enabled site
@@ -360,7 +361,8 @@ Register port
 
 The handshake has four phases on ``rclk``. The host raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it
-sees ``reg_ack``. The FCU does the access and raises ``reg_ack``. The host then
+sees ``reg_ack``. The FCU does the access and raises ``reg_ack``. A write
+reaches the partitions before ``reg_ack`` rises. The host then
 lowers ``reg_req``, and the FCU lowers ``reg_ack``. A new request may start in
 the cycle after ``reg_ack`` is seen low. Reads of unmapped addresses return
 zero, and writes to them or to read-only registers do nothing, with the usual
@@ -388,7 +390,7 @@ acknowledge.
    * - 0x000C
      - ``CLEAR``
      - WO
-     - writing bit 0 set clears every counter, the log and pass/fail
+     - writing bit 0 set clears every counter, the log and pass/fail (``LOG_ADDR`` keeps its value)
    * - 0x0010 + 4n
      - ``OFFSET<n>``
      - RW
@@ -426,6 +428,8 @@ acknowledge.
      - RO
      - log word at ``LOG_ADDR``; each read advances ``LOG_ADDR`` by one word, wrapping at 2,048
 
+Bits that the map does not name read 0 and ignore writes.
+
 Pattern words are collected eight at a time: word ``w`` of a row fills bits
 ``32*(w mod 8)+31:32*(w mod 8)`` of part ``w/8``, and the write of a word with
 ``w mod 8`` = 7 loads the part into every site whose mask bit is set. A
@@ -434,10 +438,12 @@ part.
 
 Counters, pass and fail count the events of the cycle in which ``CLEAR``
 takes effect, so a counter can read 1 just after a clear (``LOST`` can read 2,
-since a site can lose a record at its FIFO and at the full log in one cycle).
-In that cycle the log counts as empty, so at most one record is taken, and it
-is written as record 0. Reads of ``CLEAR`` and ``PAT_DATA`` return zero.
-``PAT_ADDR`` and ``LOG_ADDR`` reset to 0, and the row field of ``PAT_ADDR``
+for a record lost at its FIFO and one lost at the full log in the cycle before
+the clear). In that cycle the log counts as empty, so at most one record is
+taken, and it is written as record 0. Records of flits compared before a clear
+that have not reached the log are logged after it. Reads of ``CLEAR`` and
+``PAT_DATA`` return zero. ``PAT_ADDR`` and ``LOG_ADDR`` reset to 0 with
+``cclk_rst_n``, and the row field of ``PAT_ADDR``
 wraps from 63 to 0. The site last served by the log is the last site whose
 record was written into it; records taken at a full log do not move it. ``LOG_DATA`` reads of the log wait for a cycle in which
 no record is written, which delays an acknowledge by at most 256 ``hclk``
@@ -509,7 +515,7 @@ also reaches the logic on a clock edge, a few cycles after the pin falls.
      - port ``n``'s ``rxclk`` logic, its notice queue, drain state and record builder and FIFO
      - 16 ns
    * - ``rclk_rst_n``
-     - the register port on ``rclk`` and its ``hclk`` side
+     - the register port's handshake on ``rclk`` and ``hclk`` (the registers keep their values)
      - 100 ns
 
 Each minimum low time counts with the clocks of the logic that the reset
@@ -519,11 +525,12 @@ of a reset that clears its logic (``rx<n>_rst_n`` or ``cclk_rst_n``) must take
 
 No port accepts a transfer while the logic behind it is in reset: ``reg_ack``,
 ``rec_ready``, ``rec_valid``, ``ack_valid`` and every ``evt_*`` output stay low,
-and ``pat_valid`` and PHY beats are ignored. A pattern part is taken from the
-sixth ``hclk`` edge after ``cclk_rst_n`` rises, and a part taken before the
-reset reaches the partition is always written. Neither side of a crossing leaves reset until both sides have been
-reset, so pointers and handshakes start in step. Registers, counters and the
-log keep their contents across resets that do not clear them.
+and ``pat_valid`` and PHY beats are ignored. A pattern part offered from the
+sixth ``hclk`` edge after ``cclk_rst_n`` rises is taken, and one offered at
+the fifth may be. A part taken before the reset reaches the partition is
+always written. Neither side of a crossing leaves reset until both sides have
+been reset, so pointers and handshakes start in step. Registers, counters and
+the log keep their contents across resets that do not clear them.
 
 A port whose tracker was reset (by ``cclk_rst_n`` or its ``rx<n>_rst_n``)
 restarts at ``E`` = 0. The device must restart its link numbering at 0 too.
@@ -534,8 +541,8 @@ Flits that were acknowledged but not yet compared when the reset hit are lost,
 and are not counted.
 
 A ``rx<n>_rst_n`` alone leaves the other ports, the counters and the log
-untouched. A ``rclk_rst_n`` alone aborts an access in flight, which then has
-no effect if it was a read (a ``LOG_DATA`` read may or may not have advanced
-``LOG_ADDR``) and either takes effect or not if it was a write. ``reg_ack`` is
-low from the fourth ``rclk`` edge after ``rclk_rst_n`` or ``cclk_rst_n``
-falls.
+untouched. Records that it clears are not counted in ``LOST<n>``. A
+``rclk_rst_n`` alone aborts an access in flight, which then has no effect if
+it was a read (a ``LOG_DATA`` read may or may not have advanced ``LOG_ADDR``)
+and either takes effect or not if it was a write. ``reg_ack`` is low from the
+fourth ``rclk`` edge after ``rclk_rst_n`` or ``cclk_rst_n`` falls.
