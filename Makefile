@@ -317,15 +317,18 @@ views-port: $(SIGNOFF_VIEWS)/fcu_port_SS.lib
 .PHONY: check-floorplan
 check-floorplan: check-floorplan-port check-floorplan-top
 
-# Equivalence of the last netlist of the flow with the RTL
-EQ_STAGE ?= routed
+# Equivalence of the netlist that ships, the finish's, with the RTL. Another
+# stage's netlist (EQ_STAGE=routed) is written from its database.
+EQ_STAGE ?= final
 CLOCKS_fcu_port := cclk hclk rxclk scanclk
 CLOCKS_fcu_top := cclk rclk rxclk0 rxclk1 rxclk2 rxclk3 scanclk
 RESETS_fcu_port := cclk_rst_n rx_rst_n
 RESETS_fcu_top := cclk_rst_n rclk_rst_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n
 
+ifneq ($(EQ_STAGE),final)
 $(BUILD)/%/$(EQ_STAGE).v: $(BUILD)/%/$(EQ_STAGE).odb flow/export_verilog.tcl
 	DB_IN=$< VERILOG_OUT=$@ $(PNR_RUN) flow/export_verilog.tcl > $(BUILD)/$*/export_verilog.log 2>&1
+endif
 
 .PHONY: equivalence equivalence-port equivalence-top
 equivalence: equivalence-port equivalence-top
