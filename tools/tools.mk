@@ -22,7 +22,7 @@ define synthesize
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(6)/synth.log
 endef
 
-# Equivalence of the last netlist of the flow with the RTL, with the scan
+# Equivalence of a netlist of the flow with the RTL, with the scan
 # outputs taken off both and scan_en held at 0. The memories are black boxes
 # with the ports of their models, which the stage netlists get too. eqcheck
 # refuses paths through a link and inputs in its working folder, so it runs in
