@@ -248,6 +248,12 @@ module fcu_tb;
     seq_fail_seen <= seq_fail;
   end
 
+  // Last rise of reg_ack, for the read latency checks
+  realtime reg_ack_rise = 0;
+  always @(posedge reg_ack) begin
+    reg_ack_rise = $realtime;
+  end
+
   // Reporting
 
   function automatic void fail(input string text);
@@ -775,6 +781,7 @@ module fcu_tb;
       "replay": run_replay();
       "busy_slot": run_busy_slot();
       "all_fail": run_all_fail();
+      "log_read_clears": run_log_read_clears();
       "registers": run_registers();
       "acknak": run_acknak();
       "reset_each": run_reset_each();

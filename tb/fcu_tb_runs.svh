@@ -340,7 +340,8 @@
     check_counters();
   endtask
 
-  // Run: every flit of every site fails at line rate
+  // Run: every flit of every site fails at line rate, then LOG_DATA reads
+  // while seq_clear repeats
   task automatic run_all_fail();
     real drain;
     power_up();
@@ -360,7 +361,158 @@
     settle();
     check_counters();
     check_equal("LOG_COUNT", log_checked, 256);
+
+    // port 0 goes on after the flits of the drain measurement
+    next_seq[0] = 32 + 64 + 110;
+    log_read_clears(216, 1000);
+    log_read_clears(137, 1000);
     $display("FIGURE cclk_per_flit %0.2f", drain);
+  endtask
+
+  // Worst case from reg_req rising to reg_ack rising: five rclk cycles and
+  // six hclk cycles, each side's synchronizer phase included. A LOG_DATA read
+  // takes five hclk cycles more, through the log's read stages.
+  function automatic real read_limit_ns(input logic [15:0] addr);
+    real hclk_ns;
+    hclk_ns = 2.0 * real'(cclk_high_ps + cclk_low_ps) / 1000.0;
+    return 5.0 * rclk_ns + (addr == REG_LOG_DATA ? 11.0 : 6.0) * hclk_ns;
+  endfunction
+
+  // A read held to read_limit_ns; latency_ns is -1 when no acknowledge came
+  task automatic timed_read(input string what, input logic [15:0] addr, output logic [31:0] data,
+                            output real latency_ns);
+    realtime start;
+    real limit_ns;
+    limit_ns = read_limit_ns(addr);
+    fork
+      reg_read_word(addr, data);
+      begin
+        @(posedge reg_req);
+        start = $realtime;
+        #(limit_ns * 1ns);
+        if (reg_ack_rise < start) begin
+          fail($sformatf("%s: no reg_ack within %0.2f ns of reg_req", what, limit_ns));
+        end
+      end
+    join
+    latency_ns = reg_ack_rise >= start ? (reg_ack_rise - start) / 1ns : -1.0;
+  endtask
+
+  // LOG_DATA reads while every site fails at line rate and seq_clear comes
+  // every period hclk cycles. A clear empties the log, so with a period under
+  // 256 the log never fills and takes an offered record in every cycle that
+  // the arbiter grants one. Each read must be answered within its bound while
+  // all four ports still send.
+  task automatic log_read_clears(input int period, input int count);
+    logic [31:0] data;
+    logic [31:0] first_address;
+    real latency;
+    real fastest_ns;
+    real log_fastest;
+    real log_slowest;
+    real other_fastest;
+    real other_slowest;
+    realtime sending_until;
+    bit sent;
+    int reads;
+    reads = 8;
+
+    // latency with no traffic
+    settle();
+    timed_read("LOG_DATA read with no traffic", REG_LOG_DATA, data, latency);
+    $display("log_read_clears: LOG_DATA read with no traffic took %0.1f ns", latency);
+    timed_read("STATUS read with no traffic", REG_STATUS, data, latency);
+    $display("log_read_clears: STATUS read with no traffic took %0.1f ns", latency);
+
+    for (int s = 0; s < 4; s++) begin
+      all_variants(s, 1);
+    end
+    fastest_ns = rxclk_ns[0];
+    for (int p = 1; p < 4; p++) begin
+      if (rxclk_ns[p] < fastest_ns) begin
+        fastest_ns = rxclk_ns[p];
+      end
+    end
+    sending_until = $realtime + 2.0 * fastest_ns * count * 1ns;
+    sent = 0;
+    log_fastest = 1.0e9;
+    log_slowest = 0.0;
+    other_fastest = 1.0e9;
+    other_slowest = 0.0;
+    fork
+      begin
+        fork
+          traffic(0, count, 0, 0, 0, 0);
+          traffic(1, count, 0, 0, 0, 0);
+          traffic(2, count, 0, 0, 0, 0);
+          traffic(3, count, 0, 0, 0, 0);
+        join
+        sent = 1;
+      end
+
+      // clears
+      while (!sent) begin
+        @(posedge seq_hclk);
+        seq_clear <= 1'b1;
+        @(posedge seq_hclk);
+        seq_clear <= 1'b0;
+        repeat (period - 2) @(posedge seq_hclk);
+      end
+
+      // reads, from a random point of the third clear period
+      begin
+        repeat (2 * period + $urandom_range(period - 1)) @(posedge seq_hclk);
+        first_address = 32'($urandom_range(2047));
+        reg_write_word(REG_LOG_ADDR, first_address);
+        timed_read("STATUS read in traffic", REG_STATUS, data, latency);
+        if (data[8]) begin
+          fail($sformatf("log full before the LOG_DATA reads, with a clear every %0d hclk cycles", period));
+        end
+        other_fastest = latency;
+        other_slowest = latency;
+        for (int k = 0; k < reads; k++) begin
+          timed_read($sformatf("LOG_DATA read %0d in traffic", k), REG_LOG_DATA, data, latency);
+          if (latency >= 0.0 && reg_ack_rise >= sending_until) begin
+            fail($sformatf("LOG_DATA read %0d answered at %0t, after the traffic ended at %0t", k, reg_ack_rise,
+                           sending_until));
+          end
+          log_fastest = latency < log_fastest ? latency : log_fastest;
+          log_slowest = latency > log_slowest ? latency : log_slowest;
+        end
+        timed_read("LOG_ADDR read in traffic", REG_LOG_ADDR, data, latency);
+        check_equal($sformatf("LOG_ADDR after %0d LOG_DATA reads", reads), data, (first_address + reads) % 2048);
+        other_fastest = latency < other_fastest ? latency : other_fastest;
+        other_slowest = latency > other_slowest ? latency : other_slowest;
+        timed_read("LOG_COUNT read in traffic", REG_LOG_COUNT, data, latency);
+        if (data > period) begin
+          fail($sformatf("LOG_COUNT %0d after the LOG_DATA reads, with a clear every %0d hclk cycles", data,
+                         period));
+        end
+        other_fastest = latency < other_fastest ? latency : other_fastest;
+        other_slowest = latency > other_slowest ? latency : other_slowest;
+        if (reg_ack_rise >= sending_until) begin
+          fail($sformatf("reads in traffic ended at %0t, after the traffic at %0t", reg_ack_rise, sending_until));
+        end
+      end
+    join
+    $display("log_read_clears: clears every %0d hclk, LOG_DATA reads in traffic took %0.1f to %0.1f ns (bound %0.2f)",
+             period, log_fastest, log_slowest, read_limit_ns(REG_LOG_DATA));
+    $display("log_read_clears: clears every %0d hclk, other reads in traffic took %0.1f to %0.1f ns (bound %0.2f)",
+             period, other_fastest, other_slowest, read_limit_ns(REG_STATUS));
+    settle();
+    clear_counters();
+    check_counters();
+  endtask
+
+  // Run: LOG_DATA reads under repeated clears alone
+  task automatic run_log_read_clears();
+    int period;
+    int count;
+    if (!$value$plusargs("clear_period=%d", period)) period = 216;
+    if (!$value$plusargs("flits=%d", count)) count = 1000;
+    power_up();
+    configure(1'b0);
+    log_read_clears(period, count);
   endtask
 
   // Both beats of the next flit without rx_start, while no flit is open.
