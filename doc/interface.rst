@@ -436,19 +436,24 @@ Pattern words are collected eight at a time: word ``w`` of a row fills bits
 partly written part is never loaded, and a write to ``PAT_ADDR`` starts a new
 part.
 
-Counters, pass and fail count the events of the cycle in which ``CLEAR``
-takes effect, so a counter can read 1 just after a clear (``LOST`` can read 2,
-for a record lost at its FIFO and one lost at the full log in the cycle before
-the clear). In that cycle the log counts as empty, so at most one record is
-taken, and it is written as record 0. Records of flits compared before a clear
-that have not reached the log are logged after it. Reads of ``CLEAR`` and
+Counters, pass and fail count the events of the cycle in which ``CLEAR`` takes
+effect, so a counter can read 1 just after a clear (``LOST`` can read 2, for a
+record lost at its FIFO and one lost at the full log in the cycle before the
+clear). In that cycle the log counts as empty, so at most one record is taken,
+and it is written as record 0. Records of flits compared before a clear that
+have not reached the log are logged after it. Reads of ``CLEAR`` and
 ``PAT_DATA`` return zero. ``PAT_ADDR`` and ``LOG_ADDR`` reset to 0 with
-``cclk_rst_n``, and the row field of ``PAT_ADDR``
-wraps from 63 to 0. The site last served by the log is the last site whose
-record was written into it; records taken at a full log do not move it. ``LOG_DATA`` reads of the log wait for a cycle in which
-no record is written, which delays an acknowledge by at most 256 ``hclk``
-cycles after a clear. A read of a log record that is being written in the same
-access returns either the old or the new word, and which one is free.
+``cclk_rst_n``, and the row field of ``PAT_ADDR`` wraps from 63 to 0. The site
+last served by the log is the last site whose record was written into it;
+records taken at a full log do not move it. A ``LOG_DATA`` read takes the
+log's memory in the cycle after it reaches the log, and in that cycle the log
+takes no record. Offered records wait in their site buffers, and one that then
+finds its site's FIFO full is lost and counted in ``LOST``. From ``reg_req``
+rising, ``reg_ack`` rises within five ``rclk`` cycles and eleven ``hclk``
+cycles for a ``LOG_DATA`` read, and within five ``rclk`` cycles and six
+``hclk`` cycles for any other access, whatever the traffic and the clears. A
+read of a log record that is being written in the same access returns either
+the old or the new word, and which one is free.
 
 Sequencer interface
 -------------------
