@@ -1459,6 +1459,96 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - eq01
+     - 6f76f75 on rc13's layouts
+     - both
+     - equivalence of the finish's netlists, and of two damaged copies of the partition's
+     - both levels EQUIVALENT (14 s, 7 s); an output buffer made an inverter NOT-EQUIVALENT (32 s); a hold buffer made an inverter INCONCLUSIVE after 1,249 s; the step fails on both damaged copies
+     -
+     -
+     -
+     -
+     -
+   * - rp01
+     - 0613d7a
+     - fcu_port
+     - sign-off probe before the bench test
+     - SIGNOFF PASS, the figures of s27; not a sign-off of the release
+     -
+     -
+     -
+     -
+     -
+   * - rp02
+     - 0613d7a on rp01's views
+     - fcu_top
+     - sign-off probe before the bench test
+     - open only on the two tool: rows, and record failed on the wire length (610,398 um against rc12's 664,050 um); not a sign-off of the release
+     -
+     -
+     -
+     -
+     -
+   * - rc13
+     - b75ee85
+     - both
+     - release 1.6: make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record on layouts built at 5d5d93c (partition) and 5f9e466 (top), whose files equal b75ee85's
+     - 125.7 minutes; partition SIGNOFF PASS (s27), top SIGNOFF OPEN on its two tool: rows (s28), own checks k06 fail only on the flat lag at FF, x04 passes; make status 2
+     -
+     -
+     -
+     -
+     -
+   * - s27
+     - b75ee85
+     - fcu_port
+     - sign-off, whole run (rc13)
+     - SIGNOFF PASS: setup +15.0 ps (func SS), hold +10.1 ps (shift FF), 221.5 mW and IR 1.11% at line rate, slew 29.9 ps, mutants 26 of 30 and 16 of 20, gate-level simulation 24 of 24, bench 47.5 s
+     -
+     -
+     -
+     -
+     -
+   * - s28
+     - b75ee85
+     - fcu_top
+     - sign-off, whole run (rc13)
+     - SIGNOFF OPEN on the two tool: rows: setup +17.7 ps (func SS), hold +3.2 ps (shift FF), 901.9 mW and IR 0.47% at line rate, slew 46.2 ps, mutants 28 of 30 and 18 of 20, gate-level simulation 24 of 24, DRC 3,810 s
+     -
+     -
+     -
+     -
+     -
+   * - k06
+     - b75ee85 on rc13's layouts
+     - both
+     - own checks
+     - flat timing passes every clock, mode and corner (cclk +12.7, hclk +7.5 ps setup at SS); flat lag +4.9 to 31.4 / +0.5 to 25.8 / -5.1 to 27.8 ps (FF fails, pending); cclk skew across the hierarchy 115.1 ps; hold buffers 5.91% and 1.82%
+     -
+     -
+     -
+     -
+     -
+   * - x04
+     - b75ee85
+     - fcu_top
+     - four-state reset check
+     - passes
+     -
+     -
+     -
+     -
+     -
+   * - c25
+     - b75ee85
+     - both
+     - landing checks in a clean clone
+     - 10 of 10 in 1,946 s (beside rc13); equivalence proves both final.v
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -1487,7 +1577,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``m06_enable_registers.rst`` (f01, f02, x01, m06a to m06f, f03, f05, m07),
 ``rx01_extraction.rst``,
 ``rc11_release.rst`` (hc01, hc02, b01, tx1 to tx4d, q01 to q03, pw01, pw03, fl01, fl02, gs02, rc11, s23, s24, k04, x02, c21, c22),
-``rc12_release.rst`` (sp01, sp02, rc12a, rc12, s25, s26, k05, x03, c23, c24).
+``rc12_release.rst`` (sp01, sp02, rc12a, rc12, s25, s26, k05, x03, c23, c24),
+``rc13_release.rst`` (eq01, rp01, rp02, rc13, s27, s28, k06, x04, c25).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were
