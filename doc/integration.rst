@@ -35,7 +35,11 @@ figures below are rc10's unless they name run rc11 or rc12. Release 1.5
 changed the RTL once, rebuilt both levels from an empty folder in one
 ``make signoff``, and retimed both clock trees with the ECO stage by
 query, which at the top also took the scan inputs' repeater chains to
-stronger buffers. The power grid's sum comes
+stronger buffers. Release 1.6 (run rc13: commit ``b75ee85``, sign-off
+runs s27 and s28, own checks k06) changed the top's log and laid the top
+out again; the partition is unchanged and repeats rc12's figures, and the
+README gives rc13's figures of the top and of flat timing. The power grid's
+sum comes
 from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
 interface", and the floorplan and budgets behind these notes are derived in
 "Sirente-FCU plan" and "Timing constraints".

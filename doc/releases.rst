@@ -15,6 +15,67 @@ and FF, netlist, SPEF per corner and the SDC of each mode and corner, under
 ``build/handoff/``), with the hold report and the integration notes of its
 run.
 
+Release 1.6
+-----------
+
+Release 1.6 is the design at commit ``b75ee85``, with its figures from run
+rc13: the partition's sign-off run s27 (SIGNOFF PASS), the top's s28
+(SIGNOFF OPEN, open only on its two ``tool:`` rows), own checks k06 and the
+four-state reset check x04, from one ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` on layouts built earlier in the same folder from
+the same files (``runs/rc13_release.rst``). Against release 1.5 it changes:
+
+- The log's arbiter grants no site while a register read waits, so a
+  ``LOG_DATA`` read is served in the cycle after it reaches the log
+  (commit ``337fe12``). Before, a read could wait for as long as every site
+  failed at line rate while ``seq_clear`` repeated. The interface states
+  the acknowledge bound, five ``rclk`` and eleven ``hclk`` cycles from
+  ``reg_req``, and the bench's ``all_fail`` run holds reads under repeated
+  clears to it. The top was laid out again, and the partition is unchanged.
+- Equivalence proves the finish's netlist of each level, the one that
+  ships, instead of the routed one (commit ``6f76f75``, run eq01).
+- The interface specifies the release of a reset while a port's ``rxclk``
+  is stopped, and twelve points that it left open or stated wrongly
+  (commits ``7947584`` and ``5f9e466``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (rc12)
+     - Release 1.6 (rc13)
+   * - partition verdict, setup, hold
+     - SIGNOFF PASS, +15.0 ps, +10.1 ps (s25)
+     - SIGNOFF PASS, +15.0 ps, +10.1 ps (s27)
+   * - top verdict, setup, hold
+     - SIGNOFF OPEN (``tool:`` rows), +14.9 ps, +3.6 ps (s26)
+     - SIGNOFF OPEN (``tool:`` rows), +17.7 ps (func SS), +3.2 ps (shift FF) (s28)
+   * - power and IR drop at line rate
+     - 221.5 mW and 1.11%, 901.9 mW and 0.42% (s25, s26)
+     - 221.5 mW and 1.11%, 901.9 mW and 0.47% (s27, s28)
+   * - flat ``func`` setup at SS
+     - ``cclk`` +11.7 ps, ``hclk`` +3.9 ps (k05)
+     - ``cclk`` +12.7 ps, ``hclk`` +7.5 ps (k06)
+   * - ``hclk`` lag at the crossing registers, flat, SS / TT / FF
+     - +1.3 to 30.6 / +0.2 to 22.0 / -5.0 to 24.4 ps (k05)
+     - +4.9 to 31.4 / +0.5 to 25.8 / -5.1 to 27.8 ps (k06)
+   * - ``hclk`` lag at the partition pins, SS and FF
+     - 131.8 to 141.2 ps, 68.9 to 78.6 ps
+     - 135.3 to 141.9 ps, 68.7 to 82.1 ps (top ECO stage of rc13)
+   * - mutants, partition and top
+     - 26 of 30 and 16 of 20, 28 of 30 and 18 of 20 (s25, s26)
+     - 26 of 30 and 16 of 20, 28 of 30 and 18 of 20 (s27, s28)
+   * - gate-level simulation, four-state reset check
+     - 24 of 24, 24 of 24, pass (x03)
+     - 24 of 24, 24 of 24, pass (x04)
+   * - landing checks
+     - 10 of 10 (c24)
+     - 10 of 10 (c25)
+
+Open items: the two ``tool:`` rows of the top (tried again in s28 with
+sign-off 1.6d), and the ``hclk`` lag at FF (-5.1 ps flat at the crossing
+registers, 68.7 ps at ``u_port3``'s pin against 70).
+
 Release 1.5
 -----------
 

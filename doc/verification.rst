@@ -12,9 +12,9 @@ reset check, the protocol models and the project's own scripts cover the
 rest. "Sirente-FCU plan", section "Verification", gives the plan that this
 follows.
 
-The figures below are those of release 1.4 (run rc10: sign-off runs s21 and
-s22 at ``df5a32d``, own checks k03 at ``f0c3ca1`` on the same layouts)
-unless a row names another run.
+The figures below are those of release 1.6 (run rc13: sign-off runs s27
+and s28 at ``b75ee85``, own checks k06 on the same layouts) unless a row or
+paragraph names another run.
 
 Bench runs
 ----------
@@ -39,7 +39,11 @@ BENCH PASS or BENCH FAIL.
      - corrupted sequence numbers aimed at a busy slot, a replay of s - 64
        behind s, a good flit refused behind a bad one (R2, S2)
    * - ``all_fail``
-     - every flit of every site failing at line rate (R3)
+     - every flit of every site failing at line rate (R3), then ``LOG_DATA``
+       reads while ``seq_clear`` repeats every 216 and every 137 ``hclk``
+       cycles, each held to the acknowledge bound of "Sirente-FCU
+       interface", section "Register port" (``+test=log_read_clears`` runs
+       this part alone)
    * - ``registers``
      - the register map, collisions at the register port, pattern rows
        changed while in use, and pattern rewrites that meet compare reads
@@ -78,39 +82,39 @@ Results
      - Run
    * - bench on the RTL (sign-off)
      - every run passes
-     - pass
-     - 20 of 20 items
-     - s21, s22
+     - 18 of 18 items
+     - 21 of 21 items
+     - s27, s28
    * - coverage of lines and branches (sign-off)
      - 90%
      - 100% and 100%
      - 100% and 100%
-     - s21, s22
+     - s27, s28
    * - mutants, whole draw and control logic (sign-off)
      - 26 of 30, 14 of 20
      - 26 of 30, 16 of 20
-     - 27 of 30, 18 of 20
-     - s21, s22
+     - 28 of 30, 18 of 20
+     - s27, s28
    * - gate-level simulation of the bench (sign-off)
      - every run passes
-     - 22 of 22
-     - 22 of 22
-     - s21, s22
-   * - equivalence of the last netlist with the RTL
+     - 24 of 24 items
+     - 24 of 24 items
+     - s27, s28
+   * - equivalence of the finish's netlist with the RTL (``make equivalence``)
      - pass
      - pass
-     - pass (6 of 6 items)
-     - s21, s22, and the landing run c19
+     - pass
+     - eq01, and the landing run c25
    * - four-state reset check (``make xcheck``)
      - no control output unknown after reset
      - pass
      - pass
-     - rc10, c19
+     - x04, c25
    * - landing checks (``.ci/run``), both levels together
-     - 9 of 9 steps
+     - 10 of 10 steps
      - pass
      - pass
-     - c19 (941 s), c20 (781 s)
+     - c25 (1,946 s)
 
 The partition's draw is judged at the top's ports too, since the partition
 is only tested inside the top. The landing checks run the bench and mutant
@@ -138,18 +142,15 @@ hold-buffer share with TT hold slack, flat timing across the hierarchy, the
 scan shift through every chain, the floorplan and scan targets, and the
 landing gate on the flow's own slack and router DRC. Each was seen to fail
 on a damaged input ("Project checks seen failing on a damaged input",
-``tests/cases/checks_seen_failing.txt``). In k03 every own check passes but
-two flat ones, both open in ``signoff/pending``:
-
-- Flat func setup at SS, -24.5 ps on 4 endpoints, the record transfer
-  gate's enable in each partition (``fcu_top_flat_timing``).
-- The ``hclk`` lag at the crossing registers at FF, -1.2 ps at
-  ``u_port3``'s phase sample (``fcu_top_hclk_lag``).
+``tests/cases/checks_seen_failing.txt``). In k06 every own check passes but
+one, open in ``signoff/pending``: the flat ``hclk`` lag at the crossing
+registers at FF, -5.1 ps at ``u_port3``'s phase sample
+(``fcu_top_hclk_lag``).
 
 Where the sign-off command cannot judge the design, its pending row starts
 with ``tool:`` and an own check stands in. The top's PHY pins lie on the
 partitions' pins by abutment, with no wire for the parasitics check and no
-top buffer for the port-buffer check (4,176 nets and 4,196 pins in s22), and
+top buffer for the port-buffer check (4,176 nets and 4,194 pins in s28), and
 ``make check-abutment`` holds each to one top pin on one partition pin.
 
 The replay protocol and the drain loop are model-checked in Murphi (``make
@@ -277,9 +278,19 @@ Known weaknesses
   optimistic on the scan inputs (+217.4 ps at SS in rc12's boundary
   model); the top's ECO stage holds it at +20 ps or more (+306.6 ps in
   rc12).
-- All bench runs together took 44 s in s25 and 41.2 s in s23, on a loaded
-  machine, over the 40 s that sign-off asks for; f05 read 34.9 s. The line-rate window and
-  the test-mode run added to it in release 1.5.
+- All bench runs together took 47.5 s in s27 and 49.5 s in s28, on a
+  loaded machine, over the 40 s that sign-off asks for (44 s in s25, 34.9 s
+  in f05). The line-rate window and the test-mode run added to it in
+  release 1.5, and the reads under repeated clears about 6 us of simulated
+  time in release 1.6.
+- The register port's acknowledge bound is checked by the bench at an
+  ``rclk`` of 2.5 ns (and 10 ns in the workload run's setting), and the
+  simulated latencies sit one ``rclk`` cycle below the counted worst case.
+  The likely cause, that the port samples ``reg_req`` at the edge on which
+  the bench drives it, was inferred and not checked in a waveform.
+- The equivalence step fails on a damaged netlist, but a change deep in the
+  logic (a hold buffer made an inverter) ended as an undecided proof after
+  about 20 minutes rather than as a difference (run eq01).
 - The top's ECO stage is a search: in rc11 it ended 1.1 ps short of
   ``u_port3``'s pin lag at FF, and its second run, with smaller ``hclk``
   leaf inverters allowed, stopped when its timing sessions ended without
