@@ -114,7 +114,7 @@ Results
      - 10 of 10 steps
      - pass
      - pass
-     - c25 (1,946 s)
+     - c25 (1,946 s), c26 (1,896 s)
 
 The partition's draw is judged at the top's ports too, since the partition
 is only tested inside the top. The landing checks run the bench and mutant

@@ -1549,6 +1549,16 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - c26
+     - c2f28e1
+     - both
+     - landing checks in a clean clone, at the release's documents
+     - 10 of 10 in 1,896 s
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -1578,7 +1588,7 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``rx01_extraction.rst``,
 ``rc11_release.rst`` (hc01, hc02, b01, tx1 to tx4d, q01 to q03, pw01, pw03, fl01, fl02, gs02, rc11, s23, s24, k04, x02, c21, c22),
 ``rc12_release.rst`` (sp01, sp02, rc12a, rc12, s25, s26, k05, x03, c23, c24),
-``rc13_release.rst`` (eq01, rp01, rp02, rc13, s27, s28, k06, x04, c25).
+``rc13_release.rst`` (eq01, rp01, rp02, rc13, s27, s28, k06, x04, c25, c26).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were

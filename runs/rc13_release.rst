@@ -219,7 +219,8 @@ Landing checks
 c25 ran ``.ci/run`` in a clean clone of ``b75ee85`` with an empty
 ``HOME``: 10 of 10 steps in 1,946 s, beside rc13's sign-off. Its
 equivalence step proved both levels' ``final.v`` (EQUIVALENT, 18 s for
-both).
+both). c26 ran them again at ``c2f28e1``, the commit that records rc13
+and brings the documents to it: 10 of 10 in 1,896 s.
 
 Not run: the bench test on the gate-level netlists outside sign-off (its
 gate-level simulation ran every bench run, the new reads included, 24 of
