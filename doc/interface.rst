@@ -452,8 +452,10 @@ finds its site's FIFO full is lost and counted in ``LOST``. From ``reg_req``
 rising, ``reg_ack`` rises within five ``rclk`` cycles and eleven ``hclk``
 cycles for a ``LOG_DATA`` read, and within five ``rclk`` cycles and six
 ``hclk`` cycles for any other access, whatever the traffic and the clears. A
-read of a log record that is being written in the same access returns either
-the old or the new word, and which one is free.
+request raised while ``rclk_rst_n`` or ``cclk_rst_n`` is low, or before the
+fifth ``rclk`` edge after it rises, counts from that fifth edge. A read of a
+log record that is being written in the same access returns either the old or
+the new word, and which one is free.
 
 Sequencer interface
 -------------------
