@@ -524,11 +524,13 @@ proc margins {figures} {
 }
 
 # A score to compare: the shortfall summed over the targets that are not
-# open, then the least margin of those
-# that are not slack guards, then the sum of all margins, each counted up
-# to 10 ps
+# open, then the shortfall summed over the open ones, then the least margin
+# of those that are neither open nor slack guards, then the sum of all
+# margins, each counted up to 10 ps. An open target is one that the stage
+# may miss, but it still works to bring it as close as the others allow.
 proc score {figures} {
   set shortfall 0.0
+  set open_shortfall 0.0
   set least 1e9
   set sum 0.0
   foreach item [margins $figures] {
@@ -536,7 +538,9 @@ proc score {figures} {
     # A slack guard's shortfall weighs ten times, so that no clock figure
     # is bought with setup or hold
     set weight [expr {[lindex $target 3] eq "holds" ? 10.0 : 1.0}]
-    if {!$open} {
+    if {$open} {
+      set open_shortfall [expr {$open_shortfall + min($margin, 0.0)}]
+    } else {
       set shortfall [expr {$shortfall + $weight * min($margin, 0.0)}]
     }
     if {!$open && [lindex $target 3] ne "holds"} {
@@ -544,19 +548,27 @@ proc score {figures} {
     }
     set sum [expr {$sum + min($margin, 10.0)}]
   }
-  return [list $least $sum $shortfall]
+  return [list $least $sum $shortfall $open_shortfall]
 }
 
 proc better {score other} {
-  lassign $score least sum shortfall
-  lassign $other other_least other_sum other_shortfall
+  lassign $score least sum shortfall open_shortfall
+  lassign $other other_least other_sum other_shortfall other_open_shortfall
   if {abs($shortfall - $other_shortfall) > 0.05} {
     return [expr {$shortfall > $other_shortfall}]
+  }
+  if {abs($open_shortfall - $other_open_shortfall) > 0.05} {
+    return [expr {$open_shortfall > $other_open_shortfall}]
   }
   if {abs($least - $other_least) > 0.05} {
     return [expr {$least > $other_least}]
   }
   return [expr {$sum > $other_sum + 0.05}]
+}
+
+proc score_text {score} {
+  lassign $score least sum shortfall open_shortfall
+  return [format "shortfall %.1f ps, open %.1f ps, least margin %.1f ps" $shortfall $open_shortfall $least]
 }
 
 proc format_figures {figures key} {
@@ -623,7 +635,7 @@ proc search {outlines round} {
   set start_time [clock seconds]
   set figures [measure]
   set best [score $figures]
-  note [format "round %d as built: shortfall %.1f ps, least margin %.1f ps" $round [lindex $best 2] [lindex $best 0]]
+  note "round $round as built: [score_text $best]"
   set chosen {}
   set trials 0
   for {set pass 1} {$pass <= $::eco_passes} {incr pass} {
@@ -654,14 +666,14 @@ proc search {outlines round} {
         dict set chosen $name $pick
         set best $pick_score
         set changed 1
-        step [format "round %d pass %d: %s %s to %s, shortfall %.1f ps, least margin %.1f ps" $round $pass $name $current $pick [lindex $best 2] [lindex $best 0]]
+        step "round $round pass $pass: $name $current to $pick, [score_text $best]"
       }
     }
     if {!$changed} {
       break
     }
   }
-  if {[lindex $best 2] < 0 || [lindex $best 0] < $::eco_anneal_below} {
+  if {[lindex $best 2] < 0 || [lindex $best 3] < 0 || [lindex $best 0] < $::eco_anneal_below} {
     lassign [anneal $chosen $best] chosen best trials_annealed
     incr trials $trials_annealed
   }
@@ -684,7 +696,7 @@ proc search {outlines round} {
       swap_in_sessions [list $name $master]
     }
   }
-  note [format "round %d: %d trials in %d s, shortfall %.1f ps, least margin %.1f ps" $round $trials [expr {[clock seconds] - $start_time}] [lindex $best 2] [lindex $best 0]]
+  note "round $round: $trials trials in [expr {[clock seconds] - $start_time}] s, [score_text $best]"
   set swaps {}
   dict for {name master} $chosen {
     if {[dict exists $built_masters $name] && $master ne [dict get $built_masters $name]} {
@@ -695,11 +707,11 @@ proc search {outlines round} {
   return $swaps
 }
 
-# One number for annealing: the shortfall weighs most, then the least
-# margin up to 10 ps, then the sum
+# One number for annealing: the shortfall weighs most, then the open
+# targets' shortfall, then the least margin up to 10 ps, then the sum
 proc energy {score} {
-  lassign $score least sum shortfall
-  return [expr {5.0 * $shortfall + min($least, 10.0) + 0.02 * $sum}]
+  lassign $score least sum shortfall open_shortfall
+  return [expr {5.0 * $shortfall + 2.0 * $open_shortfall + min($least, 10.0) + 0.02 * $sum}]
 }
 
 # Where the passes stop short of a target or close to one, single swaps no
@@ -743,7 +755,7 @@ proc anneal {chosen best} {
     }
   }
   swap_in_sessions $back
-  note [format "annealing: %d trials, shortfall %.1f ps, least margin %.1f ps" $::eco_anneal_trials [lindex $best 2] [lindex $best 0]]
+  note "annealing: $::eco_anneal_trials trials, [score_text $best]"
   return [list $best_chosen $best $::eco_anneal_trials]
 }
 

@@ -26,15 +26,16 @@ lag_window 0 40
 slack_guards 10 5 3
 lappend ::eco_targets {cclk_insertion SS func <= 650} {hclk_insertion SS func <= 760} {cclk_trunk SS func <= 340} \
   {cclk_skew SS func <= 120} {hclk_skew SS func <= 120}
-# The low end at FF is open: run rc11's first top ECO stopped at 68.9 ps at
-# u_port3 with every flavour and pad tried (141.3 ps at SS), and smaller
-# hclk leaf inverters, placed again, stopped the stage's timing sessions.
-# The flat lag at the crossing registers, which the low end protects, is
-# measured below and by the own checks.
+# The low end at FF is an open target, which the search brings as close as
+# the firm targets allow (flow/eco.tcl): from run rc13's routed top, it
+# reached 71.7 ps at u_port3 as an open target (probe e1), while as a firm
+# one the search stopped where it started, at 68.7 ps (probe e6). The flat
+# lag at the crossing registers, which the low end protects, is measured
+# below and by the own checks.
 foreach partition $::eco_partitions {
   foreach {corner low high} {SS 128 150 TT 89 113 FF 70 89} {
     if {$corner eq "FF"} {
-      lappend ::eco_targets [list pin_lag_$partition FF func >= $low "pending: the pin lag's low end at FF, see run rc11"]
+      lappend ::eco_targets [list pin_lag_$partition FF func >= $low "the pin lag's low end at FF, see probe e6"]
     } else {
       target_at_corners pin_lag_$partition >= $low $corner
     }
@@ -44,10 +45,13 @@ foreach partition $::eco_partitions {
 
 # Flat, with the partitions' netlists: every crossing register pair inside
 # the partitions, the insertion of each clock and the skew across the
-# hierarchy. The least lag at FF stays open (rc10: -1.2 ps at u_port3's phase
-# sample against phase_seen): the partition's own lag spreads over 18 ps at
-# SS and 30 ps at FF, so a flavour step that lifts the least lag at FF by
-# 1 ps lifts the most lag at SS by about 3 ps (probe pl02).
+# hierarchy. The least lag at FF is an open target: the partition's own lag
+# spreads over 18 ps at SS and 30 ps at FF, so a flavour step that lifts the
+# least lag at FF by 1 ps lifts the most lag at SS by about 3 ps (probe
+# pl02). At u_port3 the least lag at FF (part_addr[1] against
+# g_part[6].part_addr[1]) and the most at SS (offset[0] against
+# g_part[1].part_addr[0]) both follow the pin lag, and probe e1 ended at
+# -0.7 ps and 36.3 ps.
 target_at_corners flat_lag_least >= 0 {SS TT}
 target_at_corners flat_lag_most <= 40
 lappend ::eco_targets {flat_lag_least FF func >= 0 "pending: the partition's phase sample, see probe pl02"} \
