@@ -1559,6 +1559,126 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - pa1
+     - 5b0c212 on rc13's final top
+     - fcu_top
+     - clock arrivals along each partition's trunk branch with s28's parasitics, SS, TT and FF
+     - from the split inverter to the leaf's output, u_port1's branch (long wire, RVT leaf) takes 57.6 ps at FF and 64.6 at SS; at u_port3 the BUFx3 RVT pad takes 42.5 and 65.3 ps; cell delay makes the pin lag grow more from FF to SS than the windows do
+     -
+     -
+     -
+     -
+     -
+   * - e1
+     - f5b8be2 (flow/eco.tcl) on rc13's routed top
+     - fcu_top
+     - ECO stage alone, open targets' shortfall counted
+     - flat lag at FF -0.7 ps (rc13 -5.1), u_port3 pin lag at FF 71.7 ps (window 70 to 89), every firm target met; taken, and repeated exactly by rc14
+     -
+     -
+     -
+     -
+     -
+   * - e3
+     - as e1, three passes and 400 annealing trials
+     - fcu_top
+     - ECO stage alone, started beside a failed start (e2) in the same folder
+     - -0.5 ps at FF, but it read the routed database's setup at +20.0 ps, not +4.1 ps; not reproduced (e4)
+     -
+     -
+     -
+     -
+     -
+   * - e4
+     - as e3
+     - fcu_top
+     - ECO stage alone
+     - -0.7 ps at FF, the same end as e1; settings kept
+     -
+     -
+     -
+     -
+     -
+   * - e5
+     - as e4, trunk split inverters as further roles
+     - fcu_top
+     - ECO stage alone
+     - -4.1 ps at FF, u_port3 pin lag 69.6 ps; not taken
+     -
+     -
+     -
+     -
+     -
+   * - e6
+     - as e1, the pin lag's low end at FF firm
+     - fcu_top
+     - ECO stage alone
+     - stopped where it started (68.7 ps, flat -5.1 ps); stopped in round 3; target kept open
+     -
+     -
+     -
+     -
+     -
+   * - rc14
+     - f5b8be2
+     - both
+     - release 1.7: make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record in a copy of rc13's build folder
+     - 145.4 minutes; both ECO stages and what follows redone, the partition byte for byte; partition SIGNOFF PASS (s29), top SIGNOFF OPEN on its two tool: rows (s30), own checks k07 fail only on the flat lag at FF, x05 passes; make status 2
+     -
+     -
+     -
+     -
+     -
+   * - s29
+     - f5b8be2
+     - fcu_port
+     - sign-off, whole run (rc14)
+     - SIGNOFF PASS: setup +15.0 ps (func SS), hold +10.1 ps (shift FF), 221.5 mW and IR 1.11% at line rate, slew 29.9 ps, mutants 26 of 30 and 16 of 20, gate-level simulation 24 of 24, bench 58.4 s
+     -
+     -
+     -
+     -
+     -
+   * - s30
+     - f5b8be2
+     - fcu_top
+     - sign-off, whole run (rc14)
+     - SIGNOFF OPEN on the two tool: rows: setup +11.5 ps (func SS), hold +3.3 ps (shift FF), 901.9 mW and IR 0.47% at line rate, slew 46.2 ps, mutants 28 of 30 and 18 of 20, gate-level simulation 24 of 24, bench 54.7 s, DRC 4,271 s, wire length 610,346 um
+     -
+     -
+     -
+     -
+     -
+   * - k07
+     - f5b8be2 on rc14's layouts
+     - both
+     - own checks
+     - flat timing passes every clock, mode and corner (cclk +9.9, hclk +6.8 ps setup at SS); flat lag +4.1 to 36.3 / +3.5 to 25.0 / -0.7 to 27.1 ps (FF fails, pending); pin lags 134.6 to 145.2 / 98.0 to 101.6 / 71.7 to 81.5 ps; cclk skew across the hierarchy 109.3 ps; partition figures equal k06's
+     -
+     -
+     -
+     -
+     -
+   * - x05
+     - f5b8be2
+     - fcu_top
+     - four-state reset check
+     - passes
+     -
+     -
+     -
+     -
+     -
+   * - c27
+     - f5b8be2
+     - both
+     - landing checks in a clean clone
+     - 10 of 10 in 2,074 s; equivalence proves both final.v
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which
@@ -1588,7 +1708,8 @@ Records: ``r01_first_full_flow.rst``, ``s01_partition_signoff.rst``,
 ``rx01_extraction.rst``,
 ``rc11_release.rst`` (hc01, hc02, b01, tx1 to tx4d, q01 to q03, pw01, pw03, fl01, fl02, gs02, rc11, s23, s24, k04, x02, c21, c22),
 ``rc12_release.rst`` (sp01, sp02, rc12a, rc12, s25, s26, k05, x03, c23, c24),
-``rc13_release.rst`` (eq01, rp01, rp02, rc13, s27, s28, k06, x04, c25, c26).
+``rc13_release.rst`` (eq01, rp01, rp02, rc13, s27, s28, k06, x04, c25, c26),
+``rc14_release.rst`` (pa1, e1 to e6, rc14, s29, s30, k07, x05, c27, c28).
 
 Routed figures of runs before r04 came from stage reports in which the timer
 saw no wires (r04's record says why). Sign-off figures (s01 onwards) were

@@ -22,16 +22,16 @@ fcu_top,bench_lanes,16
 fcu_top,bench_line_rate_from_ns,252098
 fcu_top,bench_line_rate_to_ns,255794
 fcu_top,cclk_per_flit_x16,1.99
-fcu_top,cell_area_um2,2822.63
+fcu_top,cell_area_um2,2822.62
 fcu_top,core_area_um2,244123
 fcu_top,die_area_um2,244123
 fcu_top,excepted_endpoints,16841
 fcu_top,exceptions,19
-fcu_top,hold_slack_ns,0.003221
+fcu_top,hold_slack_ns,0.003345
 fcu_top,max_delays_ns,3.333
 fcu_top,period_ns,0.66665
-fcu_top,power_mw,901.919
-fcu_top,setup_slack_ns,0.01773
+fcu_top,power_mw,901.889
+fcu_top,setup_slack_ns,0.011533
 fcu_top,synth_cells,8486
 fcu_top,timed_endpoints,16644
-fcu_top,wire_length_um,610398
+fcu_top,wire_length_um,610346
