@@ -30,15 +30,18 @@ rebuilt the top against the partition's new views. Run rc10 (commit
 ``df5a32d``, sign-off runs s21 and s22, own checks k03) made the partition's
 write data copies SLVT and built the top again against the views that
 followed, with its ECO table timed again; the clock, lag and timing
-figures below are rc10's unless they name run rc11 or rc12. Release 1.5
+figures below are rc10's unless they name another run. Release 1.5
 (run rc12: commit ``b6efc02``, sign-off runs s25 and s26, own checks k05)
 changed the RTL once, rebuilt both levels from an empty folder in one
 ``make signoff``, and retimed both clock trees with the ECO stage by
 query, which at the top also took the scan inputs' repeater chains to
 stronger buffers. Release 1.6 (run rc13: commit ``b75ee85``, sign-off
 runs s27 and s28, own checks k06) changed the top's log and laid the top
-out again; the partition is unchanged and repeats rc12's figures, and the
-README gives rc13's figures of the top and of flat timing. The power grid's
+out again; the partition is unchanged and repeats rc12's figures. Release
+1.7 (run rc14: commit ``f5b8be2``, sign-off runs s29 and s30, own checks
+k07) retimed the top's clock trunks with the ECO stage again; the clock
+figures below are rc14's, and the README gives rc14's figures of the top
+and of flat timing. The power grid's
 sum comes
 from runs g02 and g03. What is seen at each port is specified in "Sirente-FCU
 interface", and the floorplan and budgets behind these notes are derived in
@@ -191,15 +194,15 @@ sequencer as ``seq_hclk``. Each PHY clock enters its partition directly.
    * - ``cclk``
      - 1.5 GHz
      - 650 ps, pin to sink
-     - 616.1 ps flat (rc12, k05)
+     - 624.4 ps flat (rc14, k07)
    * - ``hclk`` (internal, from ``cclk``)
      - 750 MHz
      - 760 ps, ``cclk`` pin to sink
-     - 632.8 ps flat (rc12, k05), 506.9 ps at TT
+     - 641.0 ps flat (rc14, k07)
    * - ``rxclk0`` to ``rxclk3``
      - 1.0 GHz
      - 380 ps from the partition pin
-     - 261.3 ps flat (rc12, k05)
+     - 261.3 ps flat (rc14, k07)
    * - ``rclk``
      - 100 MHz
      -
@@ -220,8 +223,8 @@ below. The crossing registers between the two clocks then see ``hclk`` 0 to
 40 ps after ``cclk``. The lag comes from the top's divider, its test
 multiplexer and a trim of lightly loaded gates beside them, so that it scales
 from corner to corner as the partition's tree difference does. The measured
-figures are from rc12's top ECO stage, which times the routed top at each
-corner with sign-off's extraction rules and the partition views of s25
+figures are from rc14's top ECO stage, which times the routed top at each
+corner with sign-off's extraction rules and the partition's views
 (``build/fcu_top/eco_report.txt``).
 
 .. list-table::
@@ -237,36 +240,35 @@ corner with sign-off's extraction rules and the partition views of s25
    * - SS
      - 128 to 150
      - 139
-     - 139.6
-     - 131.8
-     - 140.5
-     - 141.2
+     - 143.6
+     - 134.6
+     - 143.9
+     - 145.2
    * - TT
      - 89 to 113
      - 101
-     - 98.7
-     - 98.6
-     - 96.2
-     - 95.6
+     - 100.2
+     - 101.6
+     - 98.0
+     - 98.4
    * - FF
      - 70 to 89
      - 79
-     - 76.1
-     - 78.6
-     - 71.6
-     - 68.9
+     - 75.2
+     - 81.5
+     - 72.3
+     - 71.7
 
-Every figure is inside its window but ``u_port3``'s at FF, 1.1 ps short,
-which the ECO stage could not close with the flavours of its trunk leaves
-and pad (an open item). A change before routing moves the routed trunks by
-up to 12 ps at a pin (run l01), so the last trim is the ECO stage on the
-routed top. At the crossing registers the lag is +1.3 to 30.6 ps at SS,
-+0.2 to 22.0 ps at TT and -5.0 to 24.4 ps at FF, flat (k05), which is open
-at FF: the low end is ``u_port3``'s ``part_addr[1]`` against
-``g_part[6].part_addr[1]``. Inside the partition alone, at the pin lag its
-constraints assume, the lag is 13.1 to 35.7 / 11.0 to 28.0 / 10.1 to
-28.2 ps at SS / TT / FF (k05); flat timing reads the same pairs 8 to 16 ps
-lower (probe cp02). The partitions' constraints carry, beyond
+Every figure is inside its window. A change before routing moves the
+routed trunks by up to 12 ps at a pin (run l01), so the last trim is the
+ECO stage on the routed top. At the crossing registers the lag is +4.1 to
+36.3 ps at SS, +3.5 to 25.0 ps at TT and -0.7 to 27.1 ps at FF, flat
+(k07), which is open at FF: the low end is ``u_port3``'s ``part_addr[1]``
+against ``g_part[6].part_addr[1]``, and the high end at SS is
+``u_port3``'s too, so a larger lag at that pin cannot close it. Inside the
+partition alone, at the pin lag its constraints assume, the lag is 13.1 to
+35.7 / 11.0 to 28.0 / 10.1 to 28.2 ps at SS / TT / FF (k07); flat timing
+reads the same pairs 8 to 16 ps lower (probe cp02). The partitions' constraints carry, beyond
 the lag, the early-late spread of the two trunks at their pins, for hold and
 for setup from ``hclk`` to ``cclk`` ("Timing constraints", section
 "Clocks"). A chip that rebuilds or retimes the trunks must measure that
@@ -317,22 +319,22 @@ from its grid above, and never connects to a partition directly.
      - Run
    * - power of one partition at line rate, TT
      - 221.5 mW, 316 mA at 0.7 V
-     - s23, s25
+     - s25, s29
    * - power of one partition over the whole workload run (mostly idle)
      - 190.0 mW
      - s21
    * - power of the whole unit at line rate, TT
      - 901.9 mW, about 1.29 A at 0.7 V
-     - s24, s26
+     - s26, s30
    * - power of the whole unit over the whole workload run
      - 775.4 mW, about 1.11 A at 0.7 V
      - s22
    * - static IR drop inside a partition, at line rate
      - 1.11% (7.8 mV, limit 1.5%)
-     - s23, s25
+     - s25, s29
    * - static IR drop of the top, at line rate
-     - 0.42% (3.0 mV, limit 1.5%)
-     - s24, s26
+     - 0.47% (3.3 mV, limit 1.5%)
+     - s28, s30
 
 Line rate is the closing window of the workload run: 2,000 flits back to
 back on all four ports, one every three ``cclk`` cycles, with one flit in 64
@@ -559,15 +561,15 @@ Open items
      - Run
      - Status
    * - the top's parasitics and port-buffer checks
-     - 4,176 nets and 4,196 pins on the abutted PHY and partition pins
-     - s26
+     - 4,176 nets and 4,194 pins on the abutted PHY and partition pins
+     - s30
      - open; the sign-off command cannot judge pins that lie on a hardened
        block's pins, and the project's abutment check holds each to one pin
    * - ``hclk`` lag at the crossing registers
-     - +1.3 to 30.6 ps at SS, -5.0 to 24.4 ps at FF (0 to 40)
-     - rc12 (k05)
-     - open at FF; u_port3's pin lag at FF is 68.9 ps against 70
+     - +4.1 to 36.3 ps at SS, -0.7 to 27.1 ps at FF (0 to 40)
+     - rc14 (k07)
+     - open at FF
    * - sign-off of both levels
      - partition SIGNOFF PASS, top SIGNOFF OPEN (``tool:`` rows)
-     - s25, s26
+     - s29, s30
      - not signed off

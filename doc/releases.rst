@@ -15,6 +15,67 @@ and FF, netlist, SPEF per corner and the SDC of each mode and corner, under
 ``build/handoff/``), with the hold report and the integration notes of its
 run.
 
+Release 1.7
+-----------
+
+Release 1.7 is the design at commit ``f5b8be2``, with its figures from run
+rc14: the partition's sign-off run s29 (SIGNOFF PASS), the top's s30
+(SIGNOFF OPEN, open only on its two ``tool:`` rows), own checks k07 and the
+four-state reset check x05, from one ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` in a folder that held release 1.6's build
+(``runs/rc14_release.rst``). Against release 1.6 it changes:
+
+- The clock ECO stage counts the shortfall of its open targets after that
+  of the firm ones and before the least margin (commit ``f5b8be2``). Before,
+  an open target counted only in the sum of margins, each up to 10 ps, so
+  the top's stage traded the lag at FF for margin at SS that no target
+  needed. The top's stage now ends with every partition pin inside its lag
+  window and the flat lag at FF at -0.7 ps, against -5.1 ps. The partition's
+  stage has no open target and rebuilt its database byte for byte, so the
+  partition and its figures are unchanged, and no ECO script or metal patch
+  became unneeded.
+- The interface states where the register acknowledge bound counts from
+  for a request raised during a reset or just after it (commit
+  ``f5a098f``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (rc13)
+     - Release 1.7 (rc14)
+   * - partition verdict, setup, hold
+     - SIGNOFF PASS, +15.0 ps, +10.1 ps (s27)
+     - SIGNOFF PASS, +15.0 ps, +10.1 ps (s29)
+   * - top verdict, setup, hold
+     - SIGNOFF OPEN (``tool:`` rows), +17.7 ps, +3.2 ps (s28)
+     - SIGNOFF OPEN (``tool:`` rows), +11.5 ps (func SS), +3.3 ps (shift FF) (s30)
+   * - power and IR drop at line rate
+     - 221.5 mW and 1.11%, 901.9 mW and 0.47% (s27, s28)
+     - 221.5 mW and 1.11%, 901.9 mW and 0.47% (s29, s30)
+   * - flat ``func`` setup at SS
+     - ``cclk`` +12.7 ps, ``hclk`` +7.5 ps (k06)
+     - ``cclk`` +9.9 ps, ``hclk`` +6.8 ps (k07)
+   * - ``hclk`` lag at the crossing registers, flat, SS / TT / FF
+     - +4.9 to 31.4 / +0.5 to 25.8 / -5.1 to 27.8 ps (k06)
+     - +4.1 to 36.3 / +3.5 to 25.0 / -0.7 to 27.1 ps (k07)
+   * - ``hclk`` lag at the partition pins, SS and FF
+     - 135.3 to 141.9 ps, 68.7 to 82.1 ps (top ECO stage of rc13)
+     - 134.6 to 145.2 ps, 71.7 to 81.5 ps (top ECO stage of rc14)
+   * - mutants, partition and top
+     - 26 of 30 and 16 of 20, 28 of 30 and 18 of 20 (s27, s28)
+     - 26 of 30 and 16 of 20, 28 of 30 and 18 of 20 (s29, s30)
+   * - gate-level simulation, four-state reset check
+     - 24 of 24, 24 of 24, pass (x04)
+     - 24 of 24, 24 of 24, pass (x05)
+   * - landing checks
+     - 10 of 10 (c25)
+     - 10 of 10 (c27)
+
+Open items: the two ``tool:`` rows of the top (tried again in s30 with
+sign-off 1.6d), and the flat ``hclk`` lag at the crossing registers at FF
+(-0.7 ps at ``u_port3``'s phase sample).
+
 Release 1.6
 -----------
 

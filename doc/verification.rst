@@ -12,8 +12,8 @@ reset check, the protocol models and the project's own scripts cover the
 rest. "Sirente-FCU plan", section "Verification", gives the plan that this
 follows.
 
-The figures below are those of release 1.6 (run rc13: sign-off runs s27
-and s28 at ``b75ee85``, own checks k06 on the same layouts) unless a row or
+The figures below are those of release 1.7 (run rc14: sign-off runs s29
+and s30 at ``f5b8be2``, own checks k07 on the same layouts) unless a row or
 paragraph names another run.
 
 Bench runs
@@ -84,37 +84,37 @@ Results
      - every run passes
      - 18 of 18 items
      - 21 of 21 items
-     - s27, s28
+     - s29, s30
    * - coverage of lines and branches (sign-off)
      - 90%
      - 100% and 100%
      - 100% and 100%
-     - s27, s28
+     - s29, s30
    * - mutants, whole draw and control logic (sign-off)
      - 26 of 30, 14 of 20
      - 26 of 30, 16 of 20
      - 28 of 30, 18 of 20
-     - s27, s28
+     - s29, s30
    * - gate-level simulation of the bench (sign-off)
      - every run passes
      - 24 of 24 items
      - 24 of 24 items
-     - s27, s28
+     - s29, s30
    * - equivalence of the finish's netlist with the RTL (``make equivalence``)
      - pass
      - pass
      - pass
-     - eq01, and the landing run c25
+     - eq01, and the landing run c27
    * - four-state reset check (``make xcheck``)
      - no control output unknown after reset
      - pass
      - pass
-     - x04, c25
+     - x05, c27
    * - landing checks (``.ci/run``), both levels together
      - 10 of 10 steps
      - pass
      - pass
-     - c25 (1,946 s), c26 (1,896 s)
+     - c27 (2,074 s)
 
 The partition's draw is judged at the top's ports too, since the partition
 is only tested inside the top. The landing checks run the bench and mutant
@@ -142,15 +142,15 @@ hold-buffer share with TT hold slack, flat timing across the hierarchy, the
 scan shift through every chain, the floorplan and scan targets, and the
 landing gate on the flow's own slack and router DRC. Each was seen to fail
 on a damaged input ("Project checks seen failing on a damaged input",
-``tests/cases/checks_seen_failing.txt``). In k06 every own check passes but
+``tests/cases/checks_seen_failing.txt``). In k07 every own check passes but
 one, open in ``signoff/pending``: the flat ``hclk`` lag at the crossing
-registers at FF, -5.1 ps at ``u_port3``'s phase sample
+registers at FF, -0.7 ps at ``u_port3``'s phase sample
 (``fcu_top_hclk_lag``).
 
 Where the sign-off command cannot judge the design, its pending row starts
 with ``tool:`` and an own check stands in. The top's PHY pins lie on the
 partitions' pins by abutment, with no wire for the parasitics check and no
-top buffer for the port-buffer check (4,176 nets and 4,194 pins in s28), and
+top buffer for the port-buffer check (4,176 nets and 4,194 pins in s30), and
 ``make check-abutment`` holds each to one top pin on one partition pin.
 
 The replay protocol and the drain loop are model-checked in Murphi (``make
@@ -275,12 +275,13 @@ Known weaknesses
   hierarchy from 105.1 to 118.5 ps at SS (k05), 1.5 ps inside its limit.
 - The scan inputs' functional bound (2 ns from each scan input to its
   first scan register) is timed only flat, since the partition's view is
-  optimistic on the scan inputs (+217.4 ps at SS in rc12's boundary
-  model); the top's ECO stage holds it at +20 ps or more (+306.6 ps in
-  rc12).
-- All bench runs together took 47.5 s in s27 and 49.5 s in s28, on a
-  loaded machine, over the 40 s that sign-off asks for (44 s in s25, 34.9 s
-  in f05). The line-rate window and the test-mode run added to it in
+  optimistic on the scan inputs (+216.6 ps at SS in rc14's boundary
+  model); the top's ECO stage holds it at +20 ps or more (+459.4 ps in
+  rc14).
+- All bench runs together took 58.4 s in s29 and 54.7 s in s30, on a
+  machine that was also laying out the top or running the landing checks,
+  over the 40 s that sign-off asks for (47.5 s and 49.5 s in s27 and s28,
+  44 s in s25, 34.9 s in f05). The line-rate window and the test-mode run added to it in
   release 1.5, and the reads under repeated clears about 6 us of simulated
   time in release 1.6.
 - The register port's acknowledge bound is checked by the bench at an
@@ -291,10 +292,18 @@ Known weaknesses
 - The equivalence step fails on a damaged netlist, but a change deep in the
   logic (a hold buffer made an inverter) ended as an undecided proof after
   about 20 minutes rather than as a difference (run eq01).
-- The top's ECO stage is a search: in rc11 it ended 1.1 ps short of
-  ``u_port3``'s pin lag at FF, and its second run, with smaller ``hclk``
-  leaf inverters allowed, stopped when its timing sessions ended without
-  output, a fault that was not traced.
+- The top's ECO stage is a search, and where it ends depends on the
+  path it takes: from rc13's routed top it ended at -0.7 ps of flat lag at
+  FF, but at -4.1 ps with the trunk splits added as candidates (probe e5),
+  and with the pin lag's low end at FF as a firm target it stopped where it
+  started, 1.3 ps short (probe e6). In rc11 its second run, with smaller
+  ``hclk`` leaf inverters allowed, stopped when its timing sessions ended
+  without output, a fault that was not traced.
+- One run of the top's ECO stage (probe e3), started from rc13's routed
+  database at the same moment as another in the same working folder, read
+  that database's setup slack at SS as +20.0 ps, where every other reading
+  of it, alone or beside other sessions, gave +4.1 ps. The cause was not
+  found; the release run's stage read +4.1 ps and repeated probe e1 exactly.
 
 - The partition's pattern port is driven only by the top's pattern load,
   which offers at most one part per eight register writes. Parts in
