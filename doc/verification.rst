@@ -114,7 +114,7 @@ Results
      - 10 of 10 steps
      - pass
      - pass
-     - c27 (2,074 s)
+     - c27 (2,074 s), c28 (1,892 s)
 
 The partition's draw is judged at the top's ports too, since the partition
 is only tested inside the top. The landing checks run the bench and mutant

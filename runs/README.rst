@@ -1679,6 +1679,16 @@ stage. Each run has a record beside this page where it needed one.
      -
      -
      -
+   * - c28
+     - 3db0e74
+     - both
+     - landing checks in a clean clone, at the release's documents
+     - 10 of 10 in 1,892 s
+     -
+     -
+     -
+     -
+     -
 
 Run c02 (commit ``3ce9b76``) repeated the landing checks in a clean
 clone in 30 minutes: every step passed but the partition's mutant draw, which

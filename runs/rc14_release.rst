@@ -242,4 +242,5 @@ Landing checks
 c27 ran ``.ci/run`` in a clean clone of ``f5b8be2`` with an empty
 ``HOME``: 10 of 10 steps in 2,074 s, after rc14's sign-off had ended. Its
 equivalence step proved both levels' ``final.v`` (EQUIVALENT, 21 s for
-both).
+both). c28 ran them again at ``3db0e74``, the commit that records rc14 and
+brings the documents to it: 10 of 10 in 1,892 s.
